@@ -1,0 +1,693 @@
+Isere-SPP design plan
+=====================
+
+Isere-SPP is the L3 prefetcher of one last-level cache slice. It watches the
+slice's demand accesses, learns delta patterns per 4 KB page in a signature
+table and a pattern table, walks the pattern table ahead of each access, and
+passes every candidate line through a perceptron filter. Candidates that pass
+enter an issue queue towards the slice's miss queue, at normal or low
+priority. Demand hits on prefetched lines, demand misses on rejected lines and
+evictions of unused prefetched lines train the filter.
+
+The block is one flat partition in ASAP7, closed at 1.1 GHz, with 17 SRAM
+macros. One instance serves each slice. This document is the specification:
+what you need to reproduce the block's behaviour cycle by cycle is stated
+once, here or in the interface description (*Isere-SPP interface*). The
+reference model in ``model/`` follows this text.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Terms and sizes
+---------------
+
+Lines are 64 B. A 40-bit line address ``A`` holds a 34-bit page number
+``A[39:6]`` and a 6-bit page offset ``A[5:0]``. Bit ranges are written
+``X[hi:lo]``, ``{a, b}`` is concatenation with ``a`` in the upper bits, ``^``
+is bitwise XOR.
+
+A *delta* is the difference of two page offsets, from -63 to +63. It is stored
+as a 7-bit two's complement *delta code*. Code 0 never names a learnt delta and
+marks an empty slot.
+
+A *signature* is 12 bits. The signature that follows signature ``S`` after a
+delta ``d`` is::
+
+    next(S, d) = ((S << 3) ^ code(d)) & 0xFFF
+
+where ``code(d)`` is the 7-bit code, zero-extended. A steady stream of one
+delta reaches a fixed point after four accesses, for example ``0x249`` for
++1.
+
+Edges are numbered from the core edge that captures an access in the west
+input registers, called E0. Cycle *n* is the core cycle that ends at edge
+E\ *n*. A register "loaded at E\ *n*" holds its new value during cycle
+*n* + 1. A macro "read at E\ *n*" samples its address at E\ *n* and drives its
+data during cycle *n* + 1, which is the read's *data cycle*.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - Structure
+     - Entries
+     - Storage
+   * - Signature table
+     - 256
+     - one fakeram7_256x34
+   * - Pattern table
+     - 512 signatures
+     - two fakeram_256x64 banks
+   * - Weight tables
+     - 5 tables of 3,072 five-bit weights
+     - two fakeram7_256x32 each, ten in all
+   * - Prefetch table, reject table
+     - 512 each
+     - two fakeram_256x64 each, four in all
+   * - Issue queue
+     - ``QUEUE_DEPTH`` (64 planned, 40 to 96)
+     - registers
+   * - Pattern update queue, training queue, eviction queue
+     - 4 each
+     - registers
+   * - Prefetch and reject write buffers
+     - 4 each
+     - registers
+
+
+Pipeline
+--------
+
+The table gives the work of one access at the highest rate, one access every
+two cycles, with the issue queue empty. Each following section states its
+part exactly.
+
+.. list-table:: Pipeline by edge
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Work
+   * - E0
+     - Access captured in the west input registers.
+   * - E1
+     - Signature table read. Prefetch or reject table lookup read for the
+       training flags.
+   * - E2
+     - Tag compare, delta and new signature from the read data. Signature
+       table write. Pattern update posted. Pattern table read of step 1.
+       Training event from the lookup posted.
+   * - E3
+     - Best delta of step 1 by the stored pointer, candidate 1 address.
+       Pattern table read of step 2.
+   * - E4
+     - Path confidence of candidate 1. Candidate registered with its
+       features.
+   * - E5
+     - Five feature hashes. Weight read in the five tables (one macro of
+       each).
+   * - E6
+     - Column select, partial sum of the signature, PC and offset weights
+       (stage 1 of the split sum).
+   * - E7
+     - Confidence and PC-with-delta weights added, compared with the two
+       thresholds: normal, low or reject. Decision registered.
+   * - E8
+     - Decision registered again beside the west band. Prefetch or reject
+       table write posted.
+   * - E9
+     - Duplicate compare against every queue entry and both output
+       registers, then insert (into the staged register when the queue is
+       empty).
+   * - E10
+     - Output register loaded, ``pf_valid`` at the pins.
+
+The miss queue samples the first prefetch at E11, so the latency from an
+access at the pins to its first prefetch is 11 cycles against the
+specification's 12. Candidate *k* of a walk follows candidate 1 by *k* - 1
+cycles.
+
+The split of the sum into a registered partial sum of three tables and a
+final addition of two follows the two stages, Stage 1 and Stage 0, of the
+Compact Perceptron Branch Predictor (*Effective Separation of Miss-Predicted
+Branch Instructions Using Perceptron Branch Predictor*, section 2.1).
+
+
+Access input
+------------
+
+``acc_valid`` is captured with its fields at every edge. An access is
+*accepted* at E0 when ``acc_valid`` is 1 in cycle 0, the core side is out of
+reset and not clearing, and no access was accepted at the edge before. An
+access in the cycle after an accepted one is dropped and counted in
+``OVERRUN_DROPS``. An access during the post-reset clear is dropped and
+counted in ``CLEAR_DROPS``. An access while ``rst_core_n`` is low is ignored
+and not counted. Every accepted access is counted in ``ACCESSES``.
+
+
+Signature table
+---------------
+
+One 256x34 macro, single port. Entry layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 15:1
+     - tag, page number bits ``P[22:8]``
+   * - 21:16
+     - last offset
+   * - 33:22
+     - signature
+
+Here ``P = A[39:6]``. The row is ``P[7:0] ^ P[15:8]``. The macro is read at
+E1 and written at E2 for every accepted access, so two accesses two cycles
+apart see each other's writes.
+
+In cycle 2 the read entry gives one of three cases.
+
+Miss (entry invalid or tag different)
+    The entry becomes ``{valid, tag, offset, signature 0}``. No pattern
+    update. The walk starts from signature 0.
+
+Hit with delta 0 (same offset as the last one)
+    The entry is written unchanged. No pattern update. The walk starts from
+    the stored signature.
+
+Hit with delta *d* not 0
+    The pattern update ``(S_old, d)`` is posted. The entry becomes
+    ``{valid, tag, offset, next(S_old, d)}``, and the walk starts from
+    ``next(S_old, d)``.
+
+Pattern table entries of signature 0 therefore learn the first delta seen in
+each page, so the first access to a new page can already predict.
+
+
+Pattern table
+-------------
+
+Entries and banks
+~~~~~~~~~~~~~~~~~
+
+A signature ``S`` maps to a 9-bit index ``I = S[8:0] ^ {6'b0, S[11:9]}``. The
+index is stored in bank ``b(I) = I[0] ^ I[4] ^ I[8]`` at row ``I[8:1]``. The
+mapping is one to one, and the XOR spreads neighbouring signatures over both
+banks. Entry layout (64 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0, 17:11, 28:22, 39:33
+     - delta codes of slots 0 to 3
+   * - 10:7, 21:18, 32:29, 43:40
+     - 4-bit counters of slots 0 to 3
+   * - 47:44
+     - 4-bit signature count
+   * - 49:48
+     - best-delta pointer
+   * - 63:50
+     - zero
+
+An entry whose count is 0 is untrained. An all-zero entry is the cleared
+state.
+
+Update rule
+~~~~~~~~~~~
+
+An update ``(I, d)`` changes entry ``E`` to ``apply(E, d)``:
+
+1. If a slot holds code ``code(d)``, its counter increases by 1. Otherwise the
+   slot with the lowest counter (the lowest slot number among equals) takes
+   ``code(d)`` with counter 1.
+2. The count increases by 1.
+3. If the count is now 16, the count becomes 8 and every counter is halved
+   (shifted right by one). The increment of step 1 is done before the
+   halving, with a 5-bit counter.
+4. The pointer names the slot with the highest counter, the lowest slot
+   number among equals.
+
+Every counter stays at or below the count.
+
+Port arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank has one port and serves one read or one write per cycle. Users,
+highest priority first:
+
+1. The table clear (only while clearing).
+2. Step reads of the lookahead, one bank per cycle.
+3. The pattern update unit.
+
+Pattern update unit
+~~~~~~~~~~~~~~~~~~~
+
+The unit has a FIFO of four updates ``(I, d)`` and a cache register
+``{valid, dirty, index, data}`` holding one entry. An update is posted at E2;
+with four updates waiting at the start of cycle 2 it is dropped and counted in
+``PATTERN_DROPS``.
+
+In each cycle, with its state at the start of the cycle, the unit does the
+first of these that applies, with effect at the edge that ends the cycle:
+
+1. A read issued at the previous edge returns: the cache becomes
+   ``{1, 1, I, apply(read data, d)}`` for the FIFO head ``(I, d)``, and the
+   head is removed.
+2. The cache is dirty and no step read uses its bank in this cycle: the cache
+   data is written to its row, and the cache becomes clean.
+3. The FIFO head has the cache's index: the cache data becomes
+   ``apply(data, d)``, the cache is dirty, and the head is removed.
+4. The cache is clean or invalid, the FIFO is not empty and no step read
+   uses the head's bank in this cycle: the head's row is read.
+
+A steady stream posts updates of one signature, which merge in the cache (3),
+so it needs a pattern read only when the signature first appears.
+
+Step reads see the cache: in a step read's data cycle, if the cache is valid
+and holds the index that was read, the step uses the cache data, else the
+macro data. A step therefore sees every update that reached the cache at or
+before its read edge, and no later one.
+
+
+Lookahead
+---------
+
+Every accepted access starts a walk at its E2 while ``CTRL.ENABLE`` is 1. The
+walk of the previous access ends at that edge. A walk takes one step per
+cycle, so at the highest rate an access gets steps at E2 and E3.
+
+Walk
+~~~~
+
+With ``S_1`` the start signature, ``o_0`` the access offset and ``c_0 = 127``,
+step *k* = 1, 2, ... reads entry ``E_k`` of ``S_k`` at edge E(1 + *k*) and
+does, in order:
+
+1. If ``count(E_k) = 0`` the walk ends.
+2. ``d_k`` is the delta of the slot that the pointer names, and ``n_k`` its
+   counter. ``o_k = o_(k-1) + d_k``. If ``o_k`` is outside 0 to 63 the walk
+   ends (the page boundary).
+3. ``q_k = floor(16 * n_k / count(E_k))``, from 0 to 16, and the path
+   confidence is ``c_k = max(0, floor(c_(k-1) * q_k / 16) - 1)``.
+4. If ``c_k = 0`` or ``c_k < LA_THRESH`` the walk ends.
+5. Candidate *k* is the line ``{P, o_k}`` with features signature ``S_k``,
+   the access's PC hash, offset ``o_k``, confidence ``c_k`` and delta
+   ``d_k``, and the access's core ID.
+6. ``S_(k+1) = next(S_k, d_k)``.
+
+Confidence drops by at least 1 at every step, so a walk in a loop of lines
+(offsets 10, 11, 10, 11, ...) ends after at most 126 steps with any
+threshold.
+
+A walk also ends when the next access's step 1 takes the port, when
+``rst_core_n`` is asserted, and when ``CTRL.ENABLE`` is 0.
+
+Timing
+~~~~~~
+
+Step *k* + 1 is read at the edge that ends the data cycle of step *k*, from
+``S_(k+1)``, before the confidence of step *k* is known. Its data is discarded
+when candidate *k* ends the walk. The loop from read data to the next read
+address is one cycle: the pointer's slot, the shift and XOR of the signature,
+the index fold and the bank select. Confidence is computed in the next cycle,
+from registered counters.
+
+
+Perceptron filter
+-----------------
+
+Features and hashes
+~~~~~~~~~~~~~~~~~~~
+
+Each of the five tables maps a 12-bit hash ``h`` of its feature to a weight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Hash ``h``
+   * - signature
+     - ``S``
+   * - PC
+     - ``pc[11:0] ^ {8'b0, pc[15:12]}``
+   * - offset
+     - ``{o, o}``
+   * - confidence
+     - ``{c[6:0], c[6:2]}``
+   * - PC with delta
+     - ``pc[11:0] ^ {pc[15:12], 8'b0} ^ {5'b0, code(d)}``
+
+The weight's word is ``w = h[8:0]``, held in bank ``w[0]`` at row ``w[8:1]``.
+Its column is ``h[11:9]`` for values 0 to 5 and ``h[11:9] - 6`` for 6 and 7.
+Word layout: weight *j* (0 to 5) in bits ``[5j+4:5j]``, two's complement from
+-16 to +15; bits 31:30 are zero. 512 words of six weights give the 3,072
+weights of a table.
+
+Sum and decision
+~~~~~~~~~~~~~~~~
+
+The sum is the sum of the five weights, from -80 to +75. With
+``CTRL.FILTER`` at 1 the decision is:
+
+- *normal* when ``sum >= ISSUE_THRESH``,
+- *low* when ``LOW_THRESH <= sum < ISSUE_THRESH``,
+- *reject* otherwise.
+
+The thresholds are signed 8-bit values. With ``CTRL.FILTER`` at 0 every
+candidate is *normal*. The *under-threshold flag* of a decision is
+``|sum| < TRAIN_THRESH``. ``CANDIDATES`` counts every decision,
+``ISSUED_NORMAL``, ``ISSUED_LOW`` and ``REJECTED`` count each kind.
+
+Normal and low candidates go to the issue queue and to the prefetch table,
+rejected ones to the reject table. The table write is posted at E8 whatever
+the issue queue does with the line.
+
+Weight tables
+~~~~~~~~~~~~~
+
+Each table has a candidate read port, a write-back register
+``{valid, dirty, word, data}`` and a training request register. The five
+tables work alike and independently.
+
+A candidate's word is read from its bank at E5. In its data cycle the
+candidate takes the write-back register's data when it holds the same word,
+and the macro data otherwise. A candidate read at edge E therefore sees every
+training change made at or before E. A candidate always reads its macro.
+
+A training request ``(w, j, step)`` with step +1 or -1 is handled in the
+first cycles where one of these applies (state at the start of the cycle,
+effect at its end):
+
+1. The write-back register holds word ``w``: weight *j* of its data moves by
+   ``step``, saturating at -16 and +15, and the register is dirty. The request
+   is done.
+2. The write-back register is valid and dirty with another word: wait.
+3. A read for the request was issued at the previous edge: the write-back
+   register becomes ``{1, 1, w, data}`` with weight *j* of the read data
+   moved by ``step``. The request is done.
+4. A candidate reads word ``w`` in this cycle: the request shares that read
+   (3 follows in the next cycle).
+5. No candidate reads the bank of ``w`` in this cycle: the request reads
+   ``w``.
+6. Otherwise wait. A training request never takes a bank from a candidate.
+
+In every cycle where the write-back register is dirty, no candidate reads its
+bank and rule 1 does not apply, its data is written to its row and it
+becomes clean.
+
+Two requests for one word merge in the register (rule 1), so neither change is
+lost. A steady stream reads the same words in every cycle; its training
+requests share those reads (rule 4) or find the word in the register. A
+request for another word in a bank that candidates use in every cycle waits
+until the walk moves on, and the training queue then fills and drops events.
+
+Training
+~~~~~~~~
+
+Training events come from the prefetch and reject tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Case
+     - Step
+   * - Demand hit with ``acc_prefetched``, prefetch table hit
+     - useful prefetch, trained only with the under-threshold flag set
+     - +1
+   * - Demand miss, reject table hit
+     - wrongly rejected
+     - +1
+   * - Eviction notice with ``ev_used`` 0, prefetch table hit
+     - wrongly issued
+     - -1
+
+A useful prefetch was a right decision, so it trains only when its sum was
+under the training threshold at the decision (the flag stored with the
+entry). The two others were wrong decisions and always train. This is the
+perceptron's training rule, in which the weights move only after a wrong
+prediction or while ``|sum|`` is under the training threshold (*Effective
+Separation of Miss-Predicted Branch Instructions Using Perceptron Branch
+Predictor*, sections 2.1 and 3), with the sum taken at the decision rather than read again, so the five tables never have to be read
+together for training. ``USEFUL`` counts every prefetch table hit of a demand
+access, trained or not.
+
+An event carries the entry's signature, PC hash, confidence and delta, the
+offset of the looked-up line, and the step. Events enter a training FIFO of
+four entries while ``CTRL.TRAIN`` is 1, and are counted in
+``TRAIN_EVENTS``. An access event and an eviction event of one cycle enter in
+that order; an event that finds the FIFO full (counted at the start of the
+cycle) is dropped and counted in ``TRAIN_DROPS``.
+
+When no table has a request at the start of a cycle and the FIFO is not
+empty, the head is removed at the end of that cycle and its five requests are
+loaded, one per table, from the hashes of its features. A table's request
+ends when it is done; the next event is dispatched once all five are done.
+
+
+Prefetch and reject tables
+--------------------------
+
+Each table has 512 entries in two 256x64 banks. A line ``A`` has index
+``A[8:0]``, bank ``A[0]``, row ``A[8:1]`` and tag ``A[27:9]``. Entry layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 19:1
+     - tag
+   * - 31:20
+     - signature
+   * - 47:32
+     - PC hash
+   * - 54:48
+     - confidence
+   * - 61:55
+     - delta code
+   * - 62
+     - low priority (prefetch table; 0 in the reject table)
+   * - 63
+     - under-threshold flag
+
+The page offset of the candidate is ``A[5:0]``, part of the index.
+
+Lookups
+~~~~~~~
+
+An accepted access at E0 is looked up at E1: in the prefetch table when
+``acc_hit`` and ``acc_prefetched`` are both 1, in the reject table when
+``acc_hit`` is 0, and in neither otherwise. An eviction notice with ``ev_used``
+0 is looked up in the prefetch table from the eviction queue. A lookup hits
+when the entry that it finds is valid and its tag matches.
+
+Write buffers
+~~~~~~~~~~~~~
+
+Each table has a write buffer of four entries ``(index, data)`` in age order.
+A decision's write enters its table's buffer at E8: it replaces the data of a
+buffer entry with the same index, else it is appended, else (four entries at
+the start of the cycle) it is dropped and counted in ``HISTORY_DROPS``.
+
+In a lookup's data cycle the buffer entry with the looked-up index, if any,
+gives the entry instead of the macro. A lookup read at edge E therefore sees
+every write posted at or before E.
+
+Port arbitration
+~~~~~~~~~~~~~~~~
+
+Per bank and cycle, highest priority first:
+
+1. The table clear (only while clearing).
+2. The access lookup.
+3. The eviction lookup (prefetch table only): the eviction queue's head,
+   removed at the read edge.
+4. The drain: the oldest buffer entry is written when its bank is free and no
+   write posted in this cycle has its index. It leaves the buffer at that
+   edge.
+
+Eviction queue
+~~~~~~~~~~~~~~
+
+``ev_valid`` is captured with its fields at every edge in the east input
+registers. At the next edge a notice with ``ev_used`` 0 enters the eviction
+queue (four entries) and is counted in ``EVICTIONS``, or is dropped and
+counted in ``EVICT_DROPS`` when four notices wait at the start of that cycle.
+Notices with ``ev_used`` 1 need no action. Notices captured while clearing
+are counted in ``CLEAR_DROPS``, and those during reset are ignored. The block
+sustains one notice every two cycles.
+
+
+Issue queue
+-----------
+
+The queue holds ``QUEUE_DEPTH`` prefetches ``{addr, low, core}`` in order,
+with a staged register and the output register behind it. The output
+register drives ``pf_valid``, ``pf_addr``, ``pf_low`` and ``pf_core``.
+
+A decision of *normal* or *low* is registered beside the west band at E8. In
+cycle 9:
+
+1. It is a *duplicate* when its line equals the line of a valid queue entry,
+   of the staged register or of the output register. The output register
+   counts even when ``pf_ready`` takes it in that cycle. Duplicates are
+   dropped and counted in ``DUPLICATES``.
+2. Otherwise, with ``QUEUE_DEPTH`` entries at the start of the cycle, it is
+   dropped and counted in ``QUEUE_FULL_DROPS``.
+3. Otherwise it is inserted at E9: into the staged register when the queue is
+   empty and the staged register is free at E9, else at the queue's tail.
+
+The output advances at an edge when ``pf_valid`` is 0 or ``pf_ready`` is 1 in
+that cycle: the output register takes the staged register. The staged
+register is free when it is empty or the output advances; it then takes the
+queue's head, or the inserted line when the queue is empty, or becomes empty.
+A prefetch is delivered at each edge with ``pf_valid`` and ``pf_ready`` both 1
+and counted in ``PREFETCHES_SENT``.
+
+``pf_ready`` reaches only the load enables of the output register, the staged
+register and the head pointer, one level of logic beside the pins, because a
+ready that only reached a register could not finish a handshake without a
+duplicate or a loss.
+
+
+Control
+-------
+
+The AXI4-Lite slave, the configuration registers and the counter read-out
+run on the ``ctrl`` clock. The register map and the transfer rules are in
+*Isere-SPP interface*. Configuration registers are read by the core logic
+directly, as single-cycle synchronous paths. Counters count on the core
+clock, wrap at 2\ :sup:`32`, and are cleared by a core reset and by a write of
+1 to ``COUNTER_CLEAR``.
+
+
+Clocks and resets
+-----------------
+
+``clk_core`` is the only clock input. The slice's clock controller asserts
+``clk_ctrl_en`` in alternate core cycles. The block gates ``clk_core`` with
+``clk_ctrl_en`` in the clock-gate wrapper to form ``ctrl``, whose rising
+edges are the core edges that end a cycle with ``clk_ctrl_en`` at 1. In the
+SDC ``ctrl`` is a generated clock on the gate's output with edges 1, 2 and 5
+of ``core`` (1,818 ps). The AXI fabric runs on the same enable, so it sees
+the same phase. Crossings between ``core`` and ``ctrl`` are single-cycle
+synchronous paths timed by STA, with no exception.
+
+The issue queue's entries are clocked through one gate each, enabled when the
+entry is written. Every gate is the kit's ICG cell behind ``spp_clock_gate``
+with its test enable on ``scan_en``, so that shift reaches every register.
+
+Each domain has a synchronous active-low reset. Every register has a
+synchronous reset or none, since no ASAP7 scan flop has an asynchronous one.
+
+Core reset
+~~~~~~~~~~
+
+While ``rst_core_n`` is low the pipelines, the queues, the buffers, the walk
+and the counters are cleared and ``pf_valid`` is 0. Call F0 the first edge at
+which ``rst_core_n`` is sampled 1. The table clear writes zero to rows 0 to
+255 of all 17 macros in parallel at edges F1 to F256, so the macro enables
+come from a register and never from the reset pin. Accesses and eviction
+notices at F0 to F256 are dropped and counted in ``CLEAR_DROPS``. An access in
+the cycle that ends at F257 is accepted. The ctrl side is not affected; configuration registers keep their
+values.
+
+Ctrl reset
+~~~~~~~~~~
+
+While ``rst_ctrl_n`` is low at ctrl edges the configuration registers return
+to their defaults and every AXI ready is 0. The core side keeps running with
+the default configuration. Responses that the slave owes survive a ctrl-only
+reset (see *Isere-SPP interface*, Reset).
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The starting utilization is the standard-cell area of the scan netlist over
+the core area outside the macros. The floorplan script computes the core from
+the synthesized scan netlist's cell area ``A_c`` and the macro area
+``A_m``::
+
+    core area = A_m + A_c / 0.50
+    height    = sqrt(core area / 1.5)
+    width     = 1.5 * height
+
+rounded up to the placement grid, with the west edge the short one. With the
+plan's estimate of 6,500 um\ :sup:`2` of cells and 8,100 um\ :sup:`2` of
+macros this gives 178 by 119 um. The figures of each run are in ``runs/``.
+
+Macros
+~~~~~~
+
+The macros are 42 um tall with every pin on one 42 um side (M4). They stand
+upright in two rows, one along the north edge and one along the south edge,
+with a horizontal logic band between them for the west to east traffic. Each
+macro's pin side faces the channel that holds its logic.
+
+- The west band, about 40 um wide and the full height, holds the access input
+  registers as a column at the southern half of the west edge and the issue
+  queue over the whole height, with its compare, select and output registers
+  beside the ``pf_`` pins on the northern half. At depth 96 the queue alone is
+  about 2,800 um\ :sup:`2`.
+- The signature table and the two pattern banks sit next to the west band.
+  The banks face each other across one channel that holds the lookahead loop.
+- The ten weight macros sit in the middle as five facing pairs, three in the
+  north row and two in the south row. The five-way sum sits in the logic band
+  at their centre.
+- The prefetch and reject banks sit east, near the eviction registers and the
+  training queue. Nothing is placed in the eastern 6% of the width, which the
+  strip revision gives up.
+- The AXI slave, the register file and the ``ctrl`` clock gate sit at the
+  south-west end of the logic band, east of the west band, near their pins.
+
+Pins
+~~~~
+
+``acc_`` pins are on the southern half of the west edge and ``pf_`` pins on
+the northern half. ``ev_`` pins are on the east edge. Every other pin is on
+the south edge, west of 85% of the base width, which is 90% of the strip
+revision's width, since south pins are frozen when the east edge moves.
+``clk_core`` enters in the middle of the south edge. The north edge carries
+no signal pin. Signals use M2 to M7.
+
+
+Power grid
+----------
+
+Rails are on M1 and M2. Straps on M5 and M6 cover the core and the macros,
+whose M4 supply pins join M5. M7 carries a sparse strap, and M8 and M9 carry
+only power, with the block's supply pins on M9.
+
+The static drop limit is 2.5% per rail at the workload's power. The macros
+draw 3 mW for each 256x64 and 2 mW for each smaller macro, 40 mW in all. Over
+its own footprint a 256x32 draws 2 mW on 8.4 by 42 um, about 5.7
+W/mm\ :sup:`2`, or 2.9 mA per rail at 0.7 V, against about 2 W/mm\ :sup:`2`
+for the macros' mean over the core. The straps and vias over each macro are
+therefore sized from that macro's own current, and the core grid from the
+workload's standard-cell power on top. The drop is analysed on the placed
+database before routing, and again at sign-off.
+
+
+Strip revision
+--------------
+
+After base sign-off the east edge moves west until the starting utilization
+reads 55%, about 5% of the width. The RTL, the synthesized netlist, the SDC
+and every west and south pin are frozen. East pins keep their order and
+layer and move with the edge. Placement, macros and the clock tree are
+redone, and repair only resizes and buffers. The scan chains are stitched
+once, in the base, and the strip starts from that stitched netlist. Both
+revisions ship, and each signs off at its own utilization.
