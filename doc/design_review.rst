@@ -184,3 +184,25 @@ Later changes
        one 2:1 select enters the loop. Updates still waiting in the FIFO are
        not seen until they reach the cache.
      - ``review`` (three signatures in one bank), against the model.
+
+Known weaknesses
+----------------
+
+These were found while writing the units and are not fixed. Each is counted
+by the block, so you can see it in the field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - #
+     - Case
+     - Effect
+   * - W1
+     - A core that alternates between two offsets of one page (10, 11, 10,
+       11) walks signatures that all fall into one pattern bank, for example
+       0xDB7, 0xDB9 and 0xDC8 on page 0x3333. At one access every two cycles
+       the walk then holds that bank in every cycle.
+     - The update unit gets no cycle on that bank, so most updates of the
+       loop are dropped (``PATTERN_DROPS``), and its entries stay near a
+       count of 1. A steady stride is not affected.

@@ -306,14 +306,20 @@ Confidence drops by at least 1 at every step, so a walk in a loop of lines
 threshold.
 
 A walk also ends when the next access's step 1 takes the port, when
-``rst_core_n`` is asserted, and when ``CTRL.ENABLE`` is 0.
+``rst_core_n`` is asserted, and when ``CTRL.ENABLE`` is 0. In the last two
+cases no further step is read, but steps already read finish and can still
+give candidates, as the previous walk's steps do when a new access starts.
+The signature table and the pattern updates work whatever ``CTRL.ENABLE``
+says.
 
 Timing
 ~~~~~~
 
 Step *k* + 1 is read at the edge that ends the data cycle of step *k*, from
-``S_(k+1)``, before the confidence of step *k* is known. Its data is discarded
-when candidate *k* ends the walk. The loop from read data to the next read
+``S_(k+1)``, before the confidence of step *k* is known, whatever step *k*
+gives. Its data is discarded when candidate *k* ends the walk. Step *k* + 2 is
+read only if candidate *k* did not end the walk, so a walk makes exactly one
+read past its end, and the update unit can use that bank in the next cycle. The loop from read data to the next read
 address is one cycle: the pointer's slot, the shift and XOR of the signature,
 the index fold and the bank select. Confidence is computed in the next cycle,
 from registered counters.
@@ -360,7 +366,10 @@ The sum is the sum of the five weights, from -80 to +75. With
 - *reject* otherwise.
 
 The thresholds are signed 8-bit values. With ``CTRL.FILTER`` at 0 every
-candidate is *normal*. The *under-threshold flag* of a decision is
+candidate is *normal*; candidates still read their weights, and the flag
+still comes from the sum. ``CTRL.FILTER`` and the thresholds are taken in
+cycle 7, ``CTRL.TRAIN`` in the cycle that posts an event, and
+``LA_THRESH`` in the cycle that computes the confidence. The *under-threshold flag* of a decision is
 ``|sum| < TRAIN_THRESH``. ``CANDIDATES`` counts every decision,
 ``ISSUED_NORMAL``, ``ISSUED_LOW`` and ``REJECTED`` count each kind.
 
@@ -384,7 +393,7 @@ A training request ``(w, j, step)`` with step +1 or -1 is handled in the
 first cycles where one of these applies (state at the start of the cycle,
 effect at its end):
 
-1. The write-back register holds word ``w``: weight *j* of its data moves by
+1. The write-back register is valid (clean or dirty) and holds word ``w``: weight *j* of its data moves by
    ``step``, saturating at -16 and +15, and the register is dirty. The request
    is done.
 2. The write-back register is valid and dirty with another word: wait.
@@ -435,15 +444,19 @@ perceptron's training rule, in which the weights move only after a wrong
 prediction or while ``|sum|`` is under the training threshold (*Effective
 Separation of Miss-Predicted Branch Instructions Using Perceptron Branch
 Predictor*, sections 2.1 and 3), with the sum taken at the decision rather than read again, so the five tables never have to be read
-together for training. ``USEFUL`` counts every prefetch table hit of a demand
+together for training. A hit changes no table entry, so a line can train again
+on a later hit. ``USEFUL`` counts every prefetch table hit of a demand
 access, trained or not.
 
 An event carries the entry's signature, PC hash, confidence and delta, the
 offset of the looked-up line, and the step. Events enter a training FIFO of
 four entries while ``CTRL.TRAIN`` is 1, and are counted in
 ``TRAIN_EVENTS``. An access event and an eviction event of one cycle enter in
-that order; an event that finds the FIFO full (counted at the start of the
-cycle) is dropped and counted in ``TRAIN_DROPS``.
+that order. The room for them is four less the entries at the start of the
+cycle, and the access event takes room first, so a dispatch in the same cycle
+makes no room. An event without room is dropped and counted in
+``TRAIN_DROPS``. With ``CTRL.TRAIN`` at 0 events are neither queued nor
+counted, and events already queued still train.
 
 When no table has a request at the start of a cycle and the FIFO is not
 empty, the head is removed at the end of that cycle and its five requests are
@@ -494,8 +507,9 @@ Write buffers
 ~~~~~~~~~~~~~
 
 Each table has a write buffer of four entries ``(index, data)`` in age order.
-A decision's write enters its table's buffer at E8: it replaces the data of a
-buffer entry with the same index, else it is appended, else (four entries at
+A decision's write enters its table's buffer at E8: it replaces the whole
+entry of a buffer entry with the same index, which keeps its place in age
+order, else it is appended, else (four entries at
 the start of the cycle) it is dropped and counted in ``HISTORY_DROPS``.
 
 In a lookup's data cycle the buffer entry with the looked-up index, if any,
