@@ -1,7 +1,7 @@
 // Isere-SPP prefetcher top
 
 module isere_spp #(
-  parameter int QUEUE_DEPTH = 64
+  parameter int QUEUE_DEPTH = 96
 ) (
   input  logic        clk_core,
   input  logic        clk_ctrl_en,

@@ -1,7 +1,7 @@
 // AXI4-Lite registers and event counters
 
 module spp_axi_regs #(
-  parameter int QUEUE_DEPTH = 64
+  parameter int QUEUE_DEPTH = 96
 ) (
   input  logic        clk,
   input  logic        clk_ctrl,

@@ -1,7 +1,7 @@
 // Prefetch issue queue
 
 module spp_issue_queue #(
-  parameter int QUEUE_DEPTH = 64
+  parameter int QUEUE_DEPTH = 96
 ) (
   input  logic        clk,
   input  logic        rst_n,
