@@ -49,7 +49,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=backpressure",
+      "+test=boundary",
+      "+test=saturation",
+      "+test=thresholds",
+      "+test=axi",
+      "+test=latency",
+      "+test=review",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -385,8 +385,9 @@ Reset
 -----
 
 Core reset alone
-    While ``rst_core_n`` is low the core side is cleared (*Isere-SPP design
-    plan*, Clocks and resets): ``pf_valid`` is 0, every counter reads 0 over
+    The core side takes ``rst_core_n`` through one register, so it enters and
+    leaves reset one edge after the pin (*Isere-SPP design plan*, Clocks and
+    resets). In reset the core side is cleared: ``pf_valid`` is 0, every counter reads 0 over
     AXI, ``STATUS`` bit 0 is 1, and the AXI slave and the configuration work
     on. For 257 cycles after the reset ends (edges F0 to F256 of the plan) the
     macros are cleared:
@@ -402,7 +403,8 @@ Ctrl reset alone
     edges (the ready was raised before) is not performed and is answered
     with SLVERR. Responses owed at a ctrl reset, and those of such transfers,
     stay owed through it: ``bvalid`` and ``rvalid`` with their response and
-    data are cleared only at a ctrl edge with both resets low. The AXI fabric
+    data are cleared only at a ctrl edge with ``rst_ctrl_n`` low while the
+    core side is in reset. The AXI fabric
     keeps running through a ctrl-only reset, and must be reset together with
     the block when both resets are asserted. A transfer whose valid is high in
     the first ctrl cycle after the reset ends gets its ready in the next ctrl

@@ -142,8 +142,8 @@ Access input
 reset and not clearing, and no access was accepted at the edge before. An
 access in the cycle after an accepted one is dropped and counted in
 ``OVERRUN_DROPS``. An access during the post-reset clear is dropped and
-counted in ``CLEAR_DROPS``. An access while ``rst_core_n`` is low is ignored
-and not counted. Every accepted access is counted in ``ACCESSES``.
+counted in ``CLEAR_DROPS``. An access while the core side is in reset is
+ignored and not counted. Every accepted access is counted in ``ACCESSES``.
 
 
 Signature table
@@ -306,7 +306,7 @@ Confidence drops by at least 1 at every step, so a walk in a loop of lines
 threshold.
 
 A walk also ends when the next access's step 1 takes the port, when
-``rst_core_n`` is asserted, and when ``CTRL.ENABLE`` is 0. In the last two
+the core side enters reset, and when ``CTRL.ENABLE`` is 0. In the last two
 cases no further step is read, but steps already read finish and can still
 give candidates, as the previous walk's steps do when a new access starts.
 The signature table and the pattern updates work whatever ``CTRL.ENABLE``
@@ -606,13 +606,20 @@ synchronous reset or none, since no ASAP7 scan flop has an asynchronous one.
 Core reset
 ~~~~~~~~~~
 
-While ``rst_core_n`` is low the pipelines, the queues, the buffers, the walk
-and the counters are cleared and ``pf_valid`` is 0. Call F0 the first edge at
-which ``rst_core_n`` is sampled 1. The table clear writes zero to rows 0 to
-255 of all 17 macros in parallel at edges F1 to F256, so the macro enables
-come from a register and never from the reset pin. Accesses and eviction
-notices at F0 to F256 are dropped and counted in ``CLEAR_DROPS``. An access in
-the cycle that ends at F257 is accepted. The ctrl side is not affected; configuration registers keep their
+``rst_core_n`` is registered once beside its pin, and that register is the
+reset of every core-side register, because the pin's budget leaves about
+290 ps, too little to reach several thousand registers. The core side
+therefore follows the pin one edge late: it is *in reset* in each cycle after
+an edge that sampled ``rst_core_n`` low.
+
+In reset the pipelines, the queues, the buffers, the walk and the counters are
+cleared and ``pf_valid`` is 0. Call F0 the first edge at which the core side
+is out of reset, which is the second edge that samples ``rst_core_n`` high.
+The table clear writes zero to rows 0 to 255 of all 17 macros in parallel at
+edges F1 to F256, so the macro enables come from a register. Accesses and
+eviction notices at F0 to F256 are dropped and counted in ``CLEAR_DROPS``,
+and those at earlier edges are ignored. An access in the cycle that ends at
+F257 is accepted. The ctrl side is not affected; configuration registers keep their
 values.
 
 Ctrl reset

@@ -80,10 +80,12 @@ module isere_spp #(
   logic       clear_write;
   logic [7:0] clear_row;
   logic       status_in_reset;
+  logic       core_rst_n;
 
   spp_table_clear u_table_clear (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .core_rst_n     (core_rst_n),
     .clear_active   (clear_active),
     .clear_write    (clear_write),
     .clear_row      (clear_row),
@@ -103,7 +105,7 @@ module isere_spp #(
 
   spp_access_in u_access_in (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (core_rst_n),
     .clear_active     (clear_active),
     .acc_valid        (acc_valid),
     .acc_addr         (acc_addr),
@@ -130,7 +132,7 @@ module isere_spp #(
 
   spp_evict_in u_evict_in (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (core_rst_n),
     .clear_active   (clear_active),
     .ev_valid       (ev_valid),
     .ev_addr        (ev_addr),
@@ -154,7 +156,7 @@ module isere_spp #(
 
   spp_signature_table u_signature_table (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (core_rst_n),
     .clear_write    (clear_write),
     .clear_row      (clear_row),
     .a0_valid       (a0_valid),
@@ -180,7 +182,7 @@ module isere_spp #(
 
   spp_pattern_table u_pattern_table (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (core_rst_n),
     .clear_write      (clear_write),
     .clear_row        (clear_row),
     .update_valid     (update_valid),
@@ -207,7 +209,7 @@ module isere_spp #(
 
   spp_lookahead u_lookahead (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (core_rst_n),
     .cfg_enable     (cfg_enable),
     .cfg_la_thresh  (cfg_la_thresh),
     .a0_valid       (a0_valid),
@@ -263,7 +265,7 @@ module isere_spp #(
 
   spp_perceptron u_perceptron (
     .clk                (clk_core),
-    .rst_n              (rst_core_n),
+    .rst_n              (core_rst_n),
     .clear_write        (clear_write),
     .clear_row          (clear_row),
     .cand_valid         (cand_valid),
@@ -316,7 +318,7 @@ module isere_spp #(
 
   spp_filter_history u_filter_history (
     .clk                (clk_core),
-    .rst_n              (rst_core_n),
+    .rst_n              (core_rst_n),
     .clear_write        (clear_write),
     .clear_row          (clear_row),
     .a0_valid           (a0_valid),
@@ -363,7 +365,7 @@ module isere_spp #(
     .QUEUE_DEPTH(QUEUE_DEPTH)
   ) u_issue_queue (
     .clk                 (clk_core),
-    .rst_n               (rst_core_n),
+    .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .dec_issue           (dec_issue),
     .dec_low             (dec_low),
@@ -385,7 +387,7 @@ module isere_spp #(
   ) u_axi_regs (
     .clk                   (clk_core),
     .clk_ctrl              (clk_ctrl),
-    .rst_core_n            (rst_core_n),
+    .rst_core_n            (core_rst_n),
     .rst_ctrl_n            (rst_ctrl_n),
     .s_axi_awvalid         (s_axi_awvalid),
     .s_axi_awready         (s_axi_awready),

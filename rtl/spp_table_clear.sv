@@ -3,15 +3,22 @@
 module spp_table_clear (
   input  logic       clk,
   input  logic       rst_n,
+  output logic       core_rst_n,
   output logic       clear_active,
   output logic       clear_write,
   output logic [7:0] clear_row,
   output logic       status_in_reset
 );
 
+  // Register the reset pin once before it fans out to the core side.
+  // The pin has only 35% of the period left, too little for that fanout.
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
   // Sweep rows 0 to 255 at the 256 edges after the first edge out of reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       clear_active <= 1'b1;
       clear_write  <= 1'b0;
       clear_row    <= 8'd0;
@@ -26,13 +33,11 @@ module spp_table_clear (
     end
   end
 
-  always_ff @(posedge clk) begin
-    status_in_reset <= !rst_n;
-  end
+  assign status_in_reset = !core_rst_n;
 
   // Check the row sweep stays inside the clear window
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (core_rst_n) begin
       assert (!clear_write || clear_active);
     end
   end
