@@ -126,6 +126,7 @@ module spp_issue_queue #(
     end
 
     assign entry_lines[i] = line;
+    assign head_select[i] = (head.index == INDEX_BITS'(i));
 
     // Mark entries between head and tail
     logic at_or_after_head;
@@ -205,22 +206,6 @@ module spp_issue_queue #(
     end
   end
 
-  // Keep the head also as a one-hot register, so that the head entry's
-  // select needs no decoder ahead of the wide AND-OR tree.
-  logic [QUEUE_DEPTH-1:0] head_rotated;
-  logic                   head_moves_if_stalled;
-
-  assign head_rotated          = {head_select[QUEUE_DEPTH-2:0], head_select[QUEUE_DEPTH-1]};
-  assign head_moves_if_stalled = staged_fill && !staged_held;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_select <= QUEUE_DEPTH'(1);
-    end else if (pf_ready ? staged_fill : head_moves_if_stalled) begin
-      head_select <= head_rotated;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged_valid <= 1'b0;
@@ -278,7 +263,6 @@ module spp_issue_queue #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (staged_valid || queue_empty);
-      assert (head_select == (QUEUE_DEPTH'(1) << head.index));
     end
   end
 
