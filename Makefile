@@ -1,0 +1,107 @@
+# Isere-SPP build
+
+FLOW_HOME ?= /opt/orfs/flow
+VARIANT ?= base
+NUM_CORES ?= 8
+PYTHON_EXE ?= python3
+export TMPDIR := /tmp
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on make's command line.
+# DFFHQx4 is barred because it has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+FLOW_WORK = $(CURDIR)/build/flow
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=$(VARIANT) WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(VARIANT)
+REPORTS = $(FLOW_WORK)/reports/asap7/isere_spp/$(VARIANT)
+LOGS = $(FLOW_WORK)/logs/asap7/isere_spp/$(VARIANT)
+
+.PHONY: synth floorplan place cts route gds
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+gds:
+	$(ORFS) finish
+
+# Cells and timing of the placed design, into the flow's log folder
+.PHONY: timing-place
+timing-place:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing
+
+# Floorplan and scan check on the placed design
+OUTLINE = $(if $(filter strip,$(VARIANT)),strip,base)
+orfs_var = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+CHECK_ENV = SCAN_ODB=$(RESULTS)/1_3_scan.odb VARIANT=$(OUTLINE) \
+	MIN_ROUTING_LAYER=$(call orfs_var,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call orfs_var,MAX_ROUTING_LAYER)
+CHECK_DIR = $(FLOW_WORK)/checks/$(VARIANT)
+
+.PHONY: check-floorplan test-check-floorplan
+check-floorplan:
+	PLACED_ODB=$(RESULTS)/3_place.odb $(CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# Each planted fault must fail its own item of the check
+FLOORPLAN_FAULTS = north_pin:pins:north south_pin_east:pins:sides macro_facing_macro:macros:pins_facing_logic \
+	cell_in_keepout:macros:keepout plain_flop:scan:flops
+test-check-floorplan:
+	mkdir -p $(CHECK_DIR)
+	@for entry in $(FLOORPLAN_FAULTS); do \
+	  fault=$${entry%%:*}; item=$${entry#*:}; \
+	  PLACED_ODB=$(RESULTS)/3_place.odb FAULT=$$fault FAULT_ODB=$(CHECK_DIR)/$$fault.odb \
+	    openroad -exit -no_splash tests/cases/floorplan_faults.tcl > $(CHECK_DIR)/$$fault.log 2>&1 || \
+	    { echo "test-check-floorplan: could not plant $$fault"; exit 1; }; \
+	  if PLACED_ODB=$(CHECK_DIR)/$$fault.odb $(CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl \
+	      >> $(CHECK_DIR)/$$fault.log 2>&1; then \
+	    echo "test-check-floorplan: $$fault passed the check"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$item:" $(CHECK_DIR)/$$fault.log || \
+	    { echo "test-check-floorplan: $$fault did not fail $$item"; exit 1; }; \
+	  echo "test-check-floorplan: $$fault fails $$item as it should"; \
+	done
+
+# Layout picture of the placed design
+IMAGE_DIR = $(FLOW_WORK)/images
+.PHONY: image
+image:
+	mkdir -p $(IMAGE_DIR)
+	echo 'read_db $(RESULTS)/3_place.odb; write_def $(IMAGE_DIR)/$(VARIANT)_place.def' | openroad -exit -no_splash
+	IMAGE_LEFS="$(call orfs_var,TECH_LEF) $(call orfs_var,SC_LEF) $(call orfs_var,ADDITIONAL_LEFS)" \
+	  $(PYTHON_EXE) flow/scripts/layout_image.py $(IMAGE_DIR)/$(VARIANT)_place.def $(IMAGE_DIR)/$(VARIANT)_place.png
+
+# Continuous integration: function, then the flow through placement with its checks
+SIGNOFF_OUT = $(CURDIR)/build/signoff
+.PHONY: ci ci-function ci-flow
+ci:
+	$(MAKE) ci-function
+	$(MAKE) ci-flow
+
+ci-function:
+	signoff run signoff/isere_spp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function
+
+ci-flow:
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) test-check-floorplan
+	signoff run signoff/isere_spp.toml -D variant=$(VARIANT) --early $(RESULTS)/3_place.odb \
+	  --out $(SIGNOFF_OUT)/ci-early-$(VARIANT) -j $(NUM_CORES)
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_WORK)/*/asap7/isere_spp/$(VARIANT)
+
+# Any ORFS target, such as flow-2_1_floorplan or flow-gui_floorplan
+flow-%:
+	$(ORFS) $*

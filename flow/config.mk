@@ -1,0 +1,64 @@
+# Isere-SPP flow settings
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+export DESIGN_NAME = isere_spp
+export DESIGN_NICKNAME = isere_spp
+export PLATFORM = asap7
+
+# Sources as design.json lists them
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# Macros
+MACRO_MASTERS = fakeram7_256x34 fakeram7_256x32 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+
+# Slow and fast corners, each with the macros' view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis at the slow corner. LVT comes first, so it gives the flops and clock buffers.
+# Without the adder map and the generic ABC pass, synthesis gives faster logic for some more area.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# The issue queue is a register array by design, up to 96 entries
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Floorplan: scan netlist and outline, then macros and pins, then the grid.
+# The west band is 30 um, not the planned 40, because the outline that the cell area gives is too
+# narrow for 40 um beside two macro rows with their channels.
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/pre_floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/post_pdn.tcl
+export CORE_UTILIZATION_TARGET = 50
+export CORE_ASPECT = 1.5
+export WEST_BAND = 30
+export EAST_RESERVE = 0.06
+export SOUTH_PIN_LIMIT = 0.85
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Placement, timing-driven
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing: signals on M2 to M7, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports. make timing-place stands in for the stock metrics, which cost half a minute a stage.
+export SKIP_REPORT_METRICS = 1

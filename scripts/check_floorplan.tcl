@@ -1,0 +1,229 @@
+# Floorplan and scan check
+
+set placed_file $::env(PLACED_ODB)
+set scan_file $::env(SCAN_ODB)
+set variant $::env(VARIANT)
+
+# Targets by outline revision. The base keeps macros out of the eastern 6%, which the strip gives up.
+set targets {
+  base  {utilization 50.0 south_fraction 0.85 east_reserve 0.06}
+  strip {utilization 55.0 south_fraction 0.90 east_reserve 0.0}
+}
+if {![dict exists $targets $variant]} { error "check_floorplan: unknown variant $variant" }
+set utilization_target [dict get $targets $variant utilization]
+set south_fraction [dict get $targets $variant south_fraction]
+set east_reserve [dict get $targets $variant east_reserve]
+
+# The outline is snapped to whole rows and sites, which moves the utilization by less than 0.1 points
+set utilization_tolerance 0.5
+set aspect_range {1.35 1.65}
+set channel_min 3.0
+set keepout_min 1.0
+
+set failures 0
+proc report {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+puts "check_floorplan: reading $placed_file"
+read_db $placed_file
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+lassign $core_box core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+
+# Starting utilization: scan netlist cell area over the core outside the macros
+puts "check_floorplan: reading $scan_file"
+set scan_db [odb::dbDatabase_create]
+odb::read_db $scan_db $scan_file
+set cell_area 0.0
+set scan_dbu [[[$scan_db getChip] getBlock] getDbUnitsPerMicron]
+foreach inst [[[$scan_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $scan_dbu / $scan_dbu}]
+  }
+}
+set macro_area 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set utilization [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]
+report utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+  [format "%.2f%% of the core outside the macros, target %.1f +- %.1f" $utilization $utilization_target $utilization_tolerance]
+
+# Outline: west edge short, about 1.5 to 1
+set aspect [expr {$core_width / $core_height}]
+report outline [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
+  [format "core %.3f x %.3f um, aspect %.3f" $core_width $core_height $aspect]
+
+# Macros: upright, in a row along the north or south edge, clear of the east reserve
+set bad {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY} || ([$box yMin] != [$core yMin] && [$box yMax] != [$core yMax])
+      || [$box xMax] > [$core xMax] - $east_reserve * [$core dx] + 0.5
+      || [$box xMin] < [$core xMin]} {
+    lappend bad "[$inst getName] $orient"
+  }
+}
+report macros:rows [expr {![llength $bad]}] \
+  "[llength $macros] macros, upright on the north and south edges, west of the east [expr {100 * $east_reserve}]%: [join $bad {, }]"
+
+# Macros: the signal pins face open core, or the pins of the other macro of a pair across a channel
+set bad {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set facing_west [expr {[$inst getOrient] eq "R0"}]
+  set pin_edge [um [expr {$facing_west ? [$box xMin] : [$box xMax]}]]
+  set open [expr {$facing_west ? $pin_edge - $core_left : $core_right - $pin_edge}]
+  set neighbour ""
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    set distance [expr {$facing_west ? $pin_edge - [um [$other_box xMax]] : [um [$other_box xMin]] - $pin_edge}]
+    if {$distance >= 0 && $distance < $open} {
+      set open $distance
+      set neighbour $other
+    }
+  }
+  set faces_back [expr {$neighbour ne "" && ([$neighbour getOrient] eq "R0") != $facing_west}]
+  if {$open < $channel_min || ($neighbour ne "" && !$faces_back)} {
+    lappend bad [format "%s %.2f um" [$inst getName] $open]
+  }
+}
+report macros:pins_facing_logic [expr {![llength $bad]}] \
+  "every pin edge faces open core or its partner's pins across at least $channel_min um: [join $bad {, }]"
+
+# Macros: keep-outs free of standard cells
+set halos {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend halos [list [$inst getName] [list [expr {[um [$box xMin]] - $keepout_min}] [expr {[um [$box yMin]] - $keepout_min}] \
+    [expr {[um [$box xMax]] + $keepout_min}] [expr {[um [$box yMax]] + $keepout_min}]]]
+}
+set bad {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set cell [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  foreach halo $halos {
+    if {[overlaps $cell [lindex $halo 1]]} { lappend bad "[$inst getName] in [lindex $halo 0]" }
+  }
+}
+report macros:keepout [expr {![llength $bad]}] \
+  "no cell within $keepout_min um of a macro: [join [lrange $bad 0 4] {, }]"
+
+# Pins by edge and layer
+set edges {}
+set wrong_edge {}
+set wrong_layer {}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set supply [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      if {$supply} {
+        dict set supply_layers $layer 1
+        continue
+      }
+      set x [um [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+      set y [um [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      set edge [expr {$x <= 0.5 ? "west" : $x >= $die_width - 0.5 ? "east" : $y <= 0.5 ? "south" : $y >= $die_height - 0.5 ? "north" : "inside"}]
+      dict lappend edges $edge $name
+      set expected south
+      if {[string match acc_* $name]} { set expected west_south }
+      if {[string match pf_* $name]} { set expected west_north }
+      if {[string match ev_* $name]} { set expected east }
+      set found $edge
+      if {$edge eq "west"} { set found [expr {$y < $die_height / 2 ? "west_south" : "west_north"}] }
+      if {$found ne $expected} { lappend wrong_edge "$name $found" }
+      if {$edge eq "south" && $x > $south_fraction * $die_width} { lappend wrong_edge [format "%s at %.2f" $name $x] }
+      set direction [[$shape getTechLayer] getDirection]
+      set routing [[$shape getTechLayer] getRoutingLevel]
+      if {$routing > 7 || ($edge in {west east} && $direction ne "HORIZONTAL") || ($edge eq "south" && $direction ne "VERTICAL")} {
+        lappend wrong_layer "$name $layer"
+      }
+    }
+  }
+}
+report pins:north [expr {![dict exists $edges north] && ![dict exists $edges inside]}] \
+  "no signal pin on the north edge or inside the die"
+report pins:sides [expr {![llength $wrong_edge]}] \
+  [format "acc_ west south, pf_ west north, ev_ east, the rest south west of %.3f um: %s" \
+    [expr {$south_fraction * $die_width}] [join [lrange $wrong_edge 0 4] {, }]]
+report pins:layers [expr {![llength $wrong_layer]}] \
+  "horizontal metal west and east, vertical south, none above M7: [join [lrange $wrong_layer 0 4] {, }]"
+report pins:supply [expr {[dict keys $supply_layers] eq "M9"}] "supply pins on [dict keys $supply_layers]"
+
+# Routing layers: the flow's settings and any wire already in the database
+report routing:settings [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"}] \
+  "signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+set high {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != 11} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} { lappend high [$net getName]; break }
+  }
+}
+report routing:wires [expr {![llength $high]}] "no signal wire above M7: [join [lrange $high 0 4] {, }]"
+
+# Scan: every flop an SDFH whose SE reaches scan_en through buffers only
+set scan_enable [[$block findBTerm scan_en] getNet]
+set flops 0
+set plain {}
+set unreached {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name]} { lappend plain "[$inst getName] $master_name" }
+  if {![string match SDFH* $master_name]} continue
+  incr flops
+  set net [[$inst findITerm SE] getNet]
+  while {$net ne "NULL" && $net ne $scan_enable} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { set net NULL; break }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL" || [[$inst findITerm SI] getNet] eq "NULL"} { lappend unreached [$inst getName] }
+}
+report scan:flops [expr {$flops > 0 && ![llength $plain]}] "$flops scan flops, [llength $plain] others: [join [lrange $plain 0 4] {, }]"
+report scan:enable [expr {![llength $unreached]}] "SE on scan_en and SI driven: [join [lrange $unreached 0 4] {, }]"
+
+if {$failures} {
+  puts "FLOORPLAN CHECK FAIL ($failures)"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"
