@@ -386,6 +386,9 @@ package spp_model_pkg;
       cycle = 0;
       core_known = 0;
       axi_known = 0;
+      // The reset register is unknown at power-up, so nothing is checked until it has sampled the pin
+      core_rst_n = 1;
+      core_rst_n_next = 1;
       config_defaults();
       core_reset();
       axi_reset();
@@ -717,7 +720,7 @@ package spp_model_pkg;
             stat["weight_fill"]++;
           end else if (candidate.valid && word == req_word[t]) begin
             req_read[t] = 1;
-            stat["weight_shared_read"]++;
+            stat["weight_read_with_candidate"]++;
           end else if (!candidate.valid || word[0] != req_word[t][0]) begin
             req_read[t] = 1;
             stat["weight_own_read"]++;

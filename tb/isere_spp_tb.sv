@@ -351,16 +351,17 @@ module isere_spp_tb;
     end
   endfunction
 
-  // Protocol checks that do not depend on the model
+  // Protocol checks: outputs held until taken, each prefetch and response once
   function automatic void check_protocol(pins_t p);
-    bit both_resets = !p.rst_core_n && !p.rst_ctrl_n && p.ctrl_edge;
+    bit core_running = model.core_rst_n;
+    bit both_resets = !core_running && !p.rst_ctrl_n && p.ctrl_edge;
 
     // Prefetch held until taken, each queued line delivered once
-    if (core_was_known && p.rst_core_n && seen_pf_valid && !p.pf_ready) begin
+    if (core_was_known && core_running && seen_pf_valid && !p.pf_ready) begin
       if (!pf_valid || pf_addr != seen_pf_addr || pf_low != seen_pf_low || pf_core != seen_pf_core)
         fail("pf_valid or its data changed before pf_ready took it");
     end
-    if (!p.rst_core_n) begin
+    if (!core_running) begin
       live_prefetch.delete();
     end else if (core_was_known) begin
       if (hs_pf) begin
@@ -754,7 +755,7 @@ module isere_spp_tb;
   // Workload streams: strides +1, +2 and -1 in fresh pages, away from page ends
   function automatic void workload_streams();
     int count = 6;
-    int mix = 0;
+    int mix = 1;
     bit [33:0] bases[6] = '{34'h0_1234_0100, 34'h2_0040_0200, 34'h0_7700_0300,
                            34'h1_0bad_0400, 34'h3_3000_0500, 34'h0_0055_0600};
     int steps[6] = '{7, 11, 13, 17, 19, 23};
@@ -969,9 +970,12 @@ module isere_spp_tb;
     background_start(1);
     run_cycles(700 + random_below(20));
 
+    // The core side leaves reset one edge after the pin, at F0
     $display("core reset");
     rst_core_n = 0;
-    first_edge = edge_count + 11 + random_below(4);
+    first_edge = edge_count + 12 + random_below(4);
+    queue_access(first_edge - 1, {34'h0_0dd0_0040, 6'd11}, 16'hAAAA, 6'd33, 1, 0, 0);
+    queue_eviction(first_edge - 1, {34'h0_1234_0100, 6'd19}, 0);
     queue_access(first_edge, {34'h0_0dd0_0040, 6'd12}, 16'hAAAA, 6'd33, 1, 0, 0);
     queue_eviction(first_edge, {34'h0_1234_0100, 6'd20}, 0);
     queue_access(first_edge + 2, {34'h0_0dd0_0040, 6'd13}, 16'hAAAA, 6'd33, 1, 0, 0);
@@ -979,9 +983,11 @@ module isere_spp_tb;
     queue_eviction(first_edge + 256, {34'h0_1234_0100, 6'd21}, 0);
     queue_access(first_edge + 257, {34'h0_0dd0_0040, 6'd15}, 16'hAAAA, 6'd33, 1, 0, 0);
     queue_eviction(first_edge + 257, {34'h0_1234_0100, 6'd22}, 0);
-    while (edge_count < first_edge - 1) tick();
+    while (edge_count < first_edge - 2) tick();
     rst_core_n = 1;
-    $display("core reset ends, first edge F0 at cycle %0d", first_edge);
+    $display("core reset ends at the pin in cycle %0d, F0 at cycle %0d", first_edge - 1, first_edge);
+    while (edge_count < first_edge) tick();
+    if (model.counter[CLEAR_DROPS] != 2) fail("the first access and notice after the reset are not clear drops");
     run_cycles(300);
     if (model.stat_of("signature_miss") == 0) fail("no access after the reset");
     run_cycles(500);
@@ -1171,19 +1177,19 @@ module isere_spp_tb;
     send_run(34'h0_5500_0bbb, 3, -1, 4, 16'h8888, 6'd8, AUTO, 8);
     run_cycles(100);
 
-    // Signature 1 (bank 1) learns +1 once and +5 three times, then a walk reads it back
+    // Signature 7 (bank 1) learns +1 once and +5 three times, then a walk reads it back
     $display("second delta slot of a bank 1 entry");
     send_access({34'h0_5600_0001, 6'd10}, 16'h3131, 6'd1, MISS, 8);
-    send_access({34'h0_5600_0001, 6'd11}, 16'h3131, 6'd1, MISS, 8);
-    send_access({34'h0_5600_0001, 6'd12}, 16'h3131, 6'd1, MISS, 8);
+    send_access({34'h0_5600_0001, 6'd17}, 16'h3131, 6'd1, MISS, 8);
+    send_access({34'h0_5600_0001, 6'd18}, 16'h3131, 6'd1, MISS, 8);
     for (int i = 0; i < 3; i++) begin
       send_access({34'h0_5600_0002 + 34'(i), 6'd10}, 16'h3131, 6'd1, MISS, 8);
-      send_access({34'h0_5600_0002 + 34'(i), 6'd11}, 16'h3131, 6'd1, MISS, 8);
-      send_access({34'h0_5600_0002 + 34'(i), 6'd16}, 16'h3131, 6'd1, MISS, 8);
+      send_access({34'h0_5600_0002 + 34'(i), 6'd17}, 16'h3131, 6'd1, MISS, 8);
+      send_access({34'h0_5600_0002 + 34'(i), 6'd22}, 16'h3131, 6'd1, MISS, 8);
     end
     send_run(34'h0_5600_0020, 30, -2, 6, 16'h3131, 6'd1, MISS, 6);
-    send_access({34'h0_5600_0010, 6'd20}, 16'h3131, 6'd1, MISS, 8);
-    send_access({34'h0_5600_0010, 6'd21}, 16'h3131, 6'd1, MISS, 30);
+    send_access({34'h0_5600_0010, 6'd10}, 16'h3131, 6'd1, MISS, 8);
+    send_access({34'h0_5600_0010, 6'd17}, 16'h3131, 6'd1, MISS, 30);
     expect_stat("walk_end_boundary");
     expect_counter_above(CANDIDATES, 100);
     finish_run();
@@ -1426,7 +1432,6 @@ module isere_spp_tb;
   // Test: cases of the design reviews
   task automatic test_review();
     bit [31:0] before_low, before_reject, after_low, after_reject, value;
-    bit [1:0] resp;
     int latency;
     int delta[3];
     bit [11:0] signature[3];
@@ -1634,7 +1639,6 @@ module isere_spp_tb;
 
   // Test: random mixed traffic
   task automatic test_random();
-    bit [31:0] value;
     start_run();
     streams.delete();
     stream_next = 0;
@@ -1733,6 +1737,16 @@ module isere_spp_tb;
     hs_ar_edge = 0;
     hs_pf_edge = 0;
     seen_pf_valid = 0;
+    seen_pf_addr = 0;
+    seen_pf_low = 0;
+    seen_pf_core = 0;
+    seen_bresp = 0;
+    seen_rresp = 0;
+    seen_rdata = 0;
+    hs_bresp = 0;
+    hs_rresp = 0;
+    hs_rdata = 0;
+    hs_pf_addr = 0;
     seen_awready = 0;
     seen_wready = 0;
     seen_bvalid = 0;
