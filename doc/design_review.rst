@@ -188,8 +188,10 @@ Later changes
 Known weaknesses
 ----------------
 
-These were found while writing the units and are not fixed. Each is counted
-by the block, so you can see it in the field.
+These were found by the bench and while writing the units, and are not fixed
+yet. Each is counted by the block, so you can see it in the field. The
+figures are from the ``workload`` run at commit 04fee75: 2,115 accesses and
+4,899 candidates over 5,888 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -199,10 +201,30 @@ by the block, so you can see it in the field.
      - Case
      - Effect
    * - W1
-     - A core that alternates between two offsets of one page (10, 11, 10,
-       11) walks signatures that all fall into one pattern bank, for example
-       0xDB7, 0xDB9 and 0xDC8 on page 0x3333. At one access every two cycles
-       the walk then holds that bank in every cycle.
-     - The update unit gets no cycle on that bank, so most updates of the
-       loop are dropped (``PATTERN_DROPS``), and its entries stay near a
-       count of 1. A steady stride is not affected.
+     - A walk that stays on one signature, such as the fixed point of a
+       steady stride, reads the same pattern bank in every cycle at the
+       highest rate, and so does a core that alternates between two offsets
+       of one page (signatures 0xDB7, 0xDB9 and 0xDC8 on page 0x3333 share
+       bank 1). A dirty update cache in that bank is then never written
+       back, so the update FIFO's head waits and later updates are dropped.
+     - ``PATTERN_DROPS`` 1,029 in the workload; a single +1 stream at the
+       highest rate drops about 1,850 of 2,100 updates. Entries that are
+       already trained keep predicting, so ``evaluations_per_access`` holds
+       at 2.0 after a warm-up at half rate; from a cold start with mixed
+       strides it reads 1.96 to 1.99. A step whose index is in the cache
+       could skip its macro read and free the bank.
+   * - W2
+     - Under sustained traffic each weight table's write-back register stays
+       dirty in a bank that candidates read in every cycle, and an event is
+       dispatched only when all five tables are idle. Without an age limit
+       (S1) a training request waits as long as the candidates keep the
+       bank.
+     - ``TRAIN_EVENTS`` 37 against ``TRAIN_DROPS`` 374: the filter barely
+       trains at the highest rate. Per-table request queues would let the
+       tables proceed apart.
+   * - W3
+     - The prefetch-table write buffer drains only its oldest entry, and
+       only in a cycle without a lookup on that bank, while every issued
+       candidate writes one entry.
+     - ``HISTORY_DROPS`` 753 of 4,899 decisions (15%). Draining the oldest
+       entry of each bank would double the drain rate.

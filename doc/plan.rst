@@ -267,7 +267,10 @@ first of these that applies, with effect at the edge that ends the cycle:
    uses the head's bank in this cycle: the head's row is read.
 
 A steady stream posts updates of one signature, which merge in the cache (3),
-so it needs a pattern read only when the signature first appears.
+so it needs a pattern read only when the signature first appears. Its step
+reads hold that signature's bank in every cycle, though, so the merged entry
+is written back only when the walk leaves the bank, and an update of another
+signature waits behind it (*Isere-SPP design review*, W1).
 
 Step reads see the cache: in a step read's data cycle, if the cache is valid
 and holds the index that was read, the step uses the cache data, else the
