@@ -126,7 +126,6 @@ module spp_issue_queue #(
     end
 
     assign entry_lines[i] = line;
-    assign head_select[i] = (head.index == INDEX_BITS'(i));
 
     // Mark entries between head and tail
     logic at_or_after_head;
@@ -206,6 +205,26 @@ module spp_issue_queue #(
     end
   end
 
+  // Keep the head also in one-hot form for the head-entry select, as the
+  // last cycle's one-hot head and a flag that the head moved at the last
+  // edge. Only the flag depends on pf_ready, and the select needs no
+  // decoder ahead of its 96-way AND-OR tree.
+  logic [QUEUE_DEPTH-1:0] head_onehot_before;
+  logic                   head_moved;
+
+  assign head_select = head_moved ? {head_onehot_before[QUEUE_DEPTH-2:0], head_onehot_before[QUEUE_DEPTH-1]}
+                                  : head_onehot_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_onehot_before <= QUEUE_DEPTH'(1);
+      head_moved         <= 1'b0;
+    end else begin
+      head_onehot_before <= head_select;
+      head_moved         <= pf_ready ? staged_fill : (staged_fill && !staged_held);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged_valid <= 1'b0;
@@ -263,6 +282,7 @@ module spp_issue_queue #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (staged_valid || queue_empty);
+      assert (head_select == (QUEUE_DEPTH'(1) << head.index));
     end
   end
 
