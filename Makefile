@@ -15,8 +15,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=$(VARIANT) WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
 RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(VARIANT)
-REPORTS = $(FLOW_WORK)/reports/asap7/isere_spp/$(VARIANT)
-LOGS = $(FLOW_WORK)/logs/asap7/isere_spp/$(VARIANT)
 
 .PHONY: synth floorplan place cts route gds
 synth:
@@ -25,8 +23,11 @@ synth:
 floorplan:
 	$(ORFS) floorplan
 
+# Placement ends with the flow's setup repair on the legal placement
+PLACED = $(RESULTS)/3_6_place_repair_timing.odb
 place:
 	$(ORFS) place
+	$(ORFS) place_repair_timing
 
 cts:
 	$(ORFS) cts
@@ -38,9 +39,12 @@ gds:
 	$(ORFS) finish
 
 # Cells and timing of the placed design, into the flow's log folder
-.PHONY: timing-place
+.PHONY: timing-place ir-place
 timing-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing
+
+ir-place:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_placed.tcl RUN_LOG_NAME_STEM=3_ir
 
 # Floorplan and scan check on the placed design
 OUTLINE = $(if $(filter strip,$(VARIANT)),strip,base)
@@ -51,16 +55,16 @@ CHECK_DIR = $(FLOW_WORK)/checks/$(VARIANT)
 
 .PHONY: check-floorplan test-check-floorplan
 check-floorplan:
-	PLACED_ODB=$(RESULTS)/3_place.odb $(CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl
+	PLACED_ODB=$(PLACED) $(CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # Each planted fault must fail its own item of the check
 FLOORPLAN_FAULTS = north_pin:pins:north south_pin_east:pins:sides macro_facing_macro:macros:pins_facing_logic \
-	cell_in_keepout:macros:keepout plain_flop:scan:flops
+	cell_in_keepout:macros:keepout plain_flop:scan:flops wire_on_m8:routing:wires
 test-check-floorplan:
 	mkdir -p $(CHECK_DIR)
 	@for entry in $(FLOORPLAN_FAULTS); do \
 	  fault=$${entry%%:*}; item=$${entry#*:}; \
-	  PLACED_ODB=$(RESULTS)/3_place.odb FAULT=$$fault FAULT_ODB=$(CHECK_DIR)/$$fault.odb \
+	  PLACED_ODB=$(PLACED) FAULT=$$fault FAULT_ODB=$(CHECK_DIR)/$$fault.odb \
 	    openroad -exit -no_splash tests/cases/floorplan_faults.tcl > $(CHECK_DIR)/$$fault.log 2>&1 || \
 	    { echo "test-check-floorplan: could not plant $$fault"; exit 1; }; \
 	  if PLACED_ODB=$(CHECK_DIR)/$$fault.odb $(CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl \
@@ -77,7 +81,7 @@ IMAGE_DIR = $(FLOW_WORK)/images
 .PHONY: image
 image:
 	mkdir -p $(IMAGE_DIR)
-	echo 'read_db $(RESULTS)/3_place.odb; write_def $(IMAGE_DIR)/$(VARIANT)_place.def' | openroad -exit -no_splash
+	echo 'read_db $(PLACED); write_def $(IMAGE_DIR)/$(VARIANT)_place.def' | openroad -exit -no_splash
 	IMAGE_LEFS="$(call orfs_var,TECH_LEF) $(call orfs_var,SC_LEF) $(call orfs_var,ADDITIONAL_LEFS)" \
 	  $(PYTHON_EXE) flow/scripts/layout_image.py $(IMAGE_DIR)/$(VARIANT)_place.def $(IMAGE_DIR)/$(VARIANT)_place.png
 
@@ -89,13 +93,13 @@ ci:
 	$(MAKE) ci-flow
 
 ci-function:
-	signoff run signoff/isere_spp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/isere_spp.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function -j $(NUM_CORES)
 
 ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
-	signoff run signoff/isere_spp.toml -D variant=$(VARIANT) --early $(RESULTS)/3_place.odb \
+	signoff run signoff/isere_spp.toml -D variant=$(VARIANT) --early $(PLACED) \
 	  --out $(SIGNOFF_OUT)/ci-early-$(VARIANT) -j $(NUM_CORES)
 
 .PHONY: clean-flow

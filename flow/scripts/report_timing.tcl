@@ -1,7 +1,7 @@
 # Cells and timing of the placed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 3_6_place_repair_timing.odb 3_place.sdc
 estimate_parasitics -placement
 
 # Cells and area
