@@ -53,6 +53,10 @@ CHECK_ENV = SCAN_ODB=$(RESULTS)/1_3_scan.odb VARIANT=$(OUTLINE) \
 	MIN_ROUTING_LAYER=$(call orfs_var,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call orfs_var,MAX_ROUTING_LAYER)
 CHECK_DIR = $(FLOW_WORK)/checks/$(VARIANT)
 
+.PHONY: west-band
+west-band:
+	PLACED_ODB=$(PLACED) WEST_BAND=$(call orfs_var,WEST_BAND) openroad -exit -no_splash scripts/report_west_band.tcl
+
 .PHONY: check-floorplan test-check-floorplan
 check-floorplan:
 	PLACED_ODB=$(PLACED) $(CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl

@@ -75,7 +75,9 @@ First review
      - High
      - The queue takes the full height of the band; the access registers
        stand as a column at the edge; the AXI slave moves east of the band.
-     - Placement density of the west band, in the floorplan run record.
+     - ``make west-band`` on the placed database, in the run records: at
+       depth 96 the 30 um band is 68% dense, and 46% of the queue's 1,737
+       um\ :sup:`2` lies in it (``place-d96r``).
    * - R7
      - 175 by 117 um with 8,100 um\ :sup:`2` of macros and 6,500 um\ :sup:`2`
        of cells is 52.5% starting utilization, not 50%.

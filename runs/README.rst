@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is a flow run that decided something. Timing is setup at the slow
+corner with ideal clocks, estimated placement parasitics, 30 ps uncertainty
+and 5% derates, from OpenSTA on the saved database. Cells are standard cells
+without taps, endcaps and macros. A record of each run stands beside this
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+   * - `place-d64 <place-d64.rst>`_
+     - 8bc06e2
+     - placement
+     - -75.4
+     - -13,953
+     - not run
+     - not run
+     - not run
+     - 31,942
+     - 5,672 (synthesis, scan)
+   * - `place-d96 <place-d96.rst>`_
+     - a168ae4
+     - placement
+     - -59.9
+     - -534
+     - not run
+     - not run
+     - not run
+     - 31,914
+     - 5,651 (synthesis, scan)
