@@ -674,8 +674,8 @@ macro's pin side faces the channel that holds its logic.
   north row and two in the south row. The five-way sum sits in the logic band
   at their centre.
 - The prefetch and reject banks sit east, near the eviction registers and the
-  training queue. Nothing is placed in the eastern 6% of the width, which the
-  strip revision gives up.
+  training queue. No macro stands in the eastern 6% of the width, which the
+  strip revision gives up; cells there are placed again in the strip.
 - The AXI slave, the register file and the ``ctrl`` clock gate sit at the
   south-west end of the logic band, east of the west band, near their pins.
 

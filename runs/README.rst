@@ -28,8 +28,8 @@ file.
      - not run
      - not run
      - not run
-     - 31,942
-     - 5,672 (synthesis, scan)
+     - 31,942 (global placement)
+     - 5,672 (scan netlist)
    * - `place-d96 <place-d96.rst>`_
      - a168ae4
      - placement
@@ -38,5 +38,25 @@ file.
      - not run
      - not run
      - not run
-     - 31,914
-     - 5,651 (synthesis, scan)
+     - 31,914 (global placement)
+     - 5,651 (scan netlist)
+   * - `place-d96r <place-d96r.rst>`_
+     - dc9048a
+     - placement and setup repair
+     - -2.2
+     - -6.2
+     - not run
+     - not run
+     - not run
+     - 35,552
+     - 5,855
+   * - `place-d96h <place-d96h.rst>`_
+     - 909b60f
+     - placement and setup repair
+     - -2.6
+     - -2.6
+     - not run
+     - not run
+     - not run
+     - 36,122
+     - 5,953

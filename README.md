@@ -1,0 +1,107 @@
+# Isere-SPP
+
+Isere-SPP is the L3 prefetcher of one last-level cache slice: a signature-path
+prefetcher whose candidates pass a perceptron filter before they reach the
+slice's miss queue. It learns delta patterns per 4 KB page, walks its pattern
+table one step per cycle ahead of each demand access, and issues at normal or
+low priority, or rejects. Demand hits on prefetched lines, misses on rejected
+lines and evictions of unused prefetched lines train the filter. It is one flat
+block in ASAP7 at 1.1 GHz with 17 SRAM macros, handed to chip integration in a
+base and a strip outline.
+
+![Placed base layout: macros in a north and a south row, the issue queue in the west band](doc/images/isere_spp_place.png)
+
+*The placed base layout of run place-d96h (`make image`, drawn by
+`flow/scripts/layout_image.py`): 17 macros in a north and a south row, cells in
+blue, M9 straps in red. West is left.*
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
+in [doc/interface.rst](doc/interface.rst), and the review of the plan is
+[doc/design_review.rst](doc/design_review.rst). Flow runs are recorded in
+[runs/](runs/README.rst).
+
+## Status
+
+The design is **not signed off**. The RTL, the reference model and the bench
+are complete at full size, and the flow reaches placement. Clock tree,
+routing, GDS and the full sign-off run have not been run yet; the checks that
+need them are listed in [signoff/pending](signoff/pending).
+
+| Target | Specification | Measured | Commit, run |
+| --- | --- | --- | --- |
+| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | placed WNS -2.6 ps, TNS -2.6 ps (slow corner, ideal clocks, after setup repair); no clock tree yet | 909b60f, [place-d96h](runs/place-d96h.rst) |
+| Accesses per cycle | at least 0.5 | 0.5 | 04fee75, bench `+test=workload` |
+| Evaluations per access | at least 2.0 | 2.0 | 04fee75, bench `+test=workload` |
+| Latency, access to first prefetch | at most 12 cycles | 11 cycles | 04fee75, bench `+test=latency` |
+| Cells | about 50,000 placed | 36,122 placed at `QUEUE_DEPTH` 96, the largest accepted depth (34,439 synthesized) | 909b60f, [place-d96h](runs/place-d96h.rst) |
+| Starting utilization | 50% | 50.08% | 909b60f, [place-d96h](runs/place-d96h.rst) |
+| Outline | about 1.5:1, west edge short | 171.1 by 113.9 um core (1.50:1), west edge short | 909b60f, [place-d96h](runs/place-d96h.rst) |
+| SLVT share | at most 32% of cells | 8.1% | 909b60f, [place-d96h](runs/place-d96h.rst) |
+| Static IR drop | 2.5% per rail | 1.44% VDD, 1.30% VSS on the placed database, with an assumed 50 mW of cells (estimate) | dc9048a, [place-d96r](runs/place-d96r.rst) |
+| Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl` | 909b60f, [place-d96h](runs/place-d96h.rst) |
+| Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` | 909b60f, [place-d96h](runs/place-d96h.rst) |
+| Hold, routing, DRC, LVS | no violation | not run yet | |
+
+The cell count stays under the specification's estimate of about 50,000 even
+with the issue queue at its largest accepted depth of 96 entries: 36,122
+placed cells, 28% fewer. The first synthesis at the planned depth of 64 gave
+29,233 cells ([place-d64](runs/place-d64.rst)). Nothing was added to close the
+gap, and the clock tree and hold repair will add some cells.
+
+## Verification
+
+The bench (`tb/`) checks every output of the block in every cycle against the
+cycle-accurate reference model (`model/`), written from the specification, in
+twelve runs that take under a second together. Results at 04fee75 and later:
+
+| Check | Result |
+| --- | --- |
+| `signoff --only lock,design,bench` | pass, twelve runs |
+| Coverage (`--only coverage`) | 100% of lines and branches |
+| Mutants (`--only mutants`) | 29 of 30 caught over all modules, 20 of 20 in control logic |
+| Gate-level runs on the synthesized netlist | pass from three random starts and from all ones |
+
+The one surviving mutant inverts the clock at the clock gate of one issue-queue
+entry, which then loads half a cycle early with the same data; no zero-delay
+simulation can tell the two apart. The drop counters of the workload run show
+three throughput weaknesses of the current micro-architecture (W1 to W3 in
+[doc/design_review.rst](doc/design_review.rst)); the specification's throughput
+figures hold.
+
+The RTL is not frozen yet.
+
+## Building and testing
+
+You need the machine's installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`
+with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator,
+Icarus Verilog, KLayout, and **`signoff`**, the sign-off command that judges
+everything this repository builds. Only `SIGNOFF PASS` from it counts as
+signed off.
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs `signoff run signoff/isere_spp.toml --only lock,design,bench,mutants`
+(the twelve bench runs on the RTL and the mutation check), then the flow
+through placement (`make place`), the floorplan and scan check with its five
+planted faults, and `signoff run --early` on the placed database. It takes
+about 35 minutes on eight threads.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make image` (the
+layout picture), `make check-floorplan`. Build results go to `build/`, which
+can be a link to a cache folder.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file; top `isere_spp` |
+| `model/`, `tb/` | the reference model and the self-checking bench |
+| `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
+| `flow/` | ORFS configuration and the project's Tcl hooks |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `doc/` | plan, interface, design review |
+| `runs/` | run table and run records |
+| `tests/cases/` | inputs the project's checks use, such as planted faults |
