@@ -194,7 +194,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
-  while {[set opcode [$decoder next]] != 11} {
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} { lappend high [$net getName]; break }
   }

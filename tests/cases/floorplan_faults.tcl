@@ -63,6 +63,16 @@ switch $fault {
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
   }
+  wire_on_m8 {
+    # A signal wire on M8, above the signal layers
+    set wire [odb::dbWire_create [[$block findBTerm pf_valid] getNet]]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [[[ord::get_db] getTech] findLayer M8] ROUTED
+    $encoder addPoint 1000 1000
+    $encoder addPoint 1000 5000
+    $encoder end
+  }
   default {
     error "floorplan_faults: unknown fault $fault"
   }
