@@ -52,14 +52,16 @@ gap, and the clock tree and hold repair will add some cells.
 
 The bench (`tb/`) checks every output of the block in every cycle against the
 cycle-accurate reference model (`model/`), written from the specification, in
-twelve runs that take under a second together. Results at 04fee75 and later:
+twelve runs that take under a second together. Coverage and the gate-level
+runs were run on the RTL of 909b60f (the current RTL) and its synthesized
+netlist; mutants run again in every CI run.
 
 | Check | Result |
 | --- | --- |
 | `signoff --only lock,design,bench` | pass, twelve runs |
-| Coverage (`--only coverage`) | 100% of lines and branches |
+| Coverage (`--only coverage`) | 100% of lines (698) and branches (330) |
 | Mutants (`--only mutants`) | 29 of 30 caught over all modules, 20 of 20 in control logic |
-| Gate-level runs on the synthesized netlist | pass from three random starts and from all ones |
+| Gate-level runs on the synthesized netlist (`--only gatesim`) | all twelve runs pass from three random starts and from all ones; the final netlist does not exist yet |
 
 The one surviving mutant inverts the clock at the clock gate of one issue-queue
 entry, which then loads half a cycle early with the same data; no zero-delay
