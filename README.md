@@ -86,9 +86,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/isere_spp.toml --only lock,design,bench,mutants`
 (the twelve bench runs on the RTL and the mutation check), then the flow
-through placement (`make place`), the floorplan and scan check with its five
-planted faults, and `signoff run --early` on the placed database. It takes
-about 35 minutes on eight threads.
+through placement (`make place`), the floorplan and scan check with its six
+planted faults, and `signoff run --early` on the placed database. It took 26
+minutes on eight threads from a clean checkout.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make image` (the
 layout picture), `make check-floorplan`. Build results go to `build/`, which
