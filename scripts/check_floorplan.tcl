@@ -208,7 +208,8 @@ set plain {}
 set unreached {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name]} { lappend plain "[$inst getName] $master_name" }
+  set lockup [expr {[string match DLLx1* $master_name] && [string match scan_lockup_* [$inst getName]]}]
+  if {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name] && !$lockup} { lappend plain "[$inst getName] $master_name" }
   if {![string match SDFH* $master_name]} continue
   incr flops
   set net [[$inst findITerm SE] getNet]
@@ -221,6 +222,68 @@ foreach inst [$block getInsts] {
 }
 report scan:flops [expr {$flops > 0 && ![llength $plain]}] "$flops scan flops, [llength $plain] others: [join [lrange $plain 0 4] {, }]"
 report scan:enable [expr {![llength $unreached]}] "SE on scan_en and SI driven: [join [lrange $unreached 0 4] {, }]"
+
+# Scan chains: from each scan_out back to its own scan_in through buffers, scan flops (SI from
+# QN) and lockup latches (D to Q) only. Every scan flop is on exactly one chain, the chains are
+# within one flop of each other in length, and a lockup latch stands wherever the clock changes
+# between the ctrl gate's branch and the rest.
+set chain_count 8
+set ctrl_clock [[[$block findInst u_ctrl_clock_gate.u_icg] findITerm GCLK] getNet]
+proc clock_group {inst} {
+  global ctrl_clock
+  return [expr {[[$inst findITerm CLK] getNet] eq $ctrl_clock ? "ctrl" : "core"}]
+}
+set on_chain {}
+set chain_faults {}
+set lengths {}
+set lockups 0
+for {set i 0} {$i < $chain_count} {incr i} {
+  set bterm [$block findBTerm "scan_out\[$i\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { lappend chain_faults "scan_out\[$i\] missing"; continue }
+  set net [$bterm getNet]
+  set length 0
+  set next_group ""
+  set ended ""
+  while {$ended eq ""} {
+    set port_in ""
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} { set port_in [$term getName] }
+    }
+    if {$port_in ne ""} { set ended $port_in; break }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { set ended "an undriven net [$net getName]"; break }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match SDFH* $master_name] && [[$driver getMTerm] getName] eq "QN"} {
+      if {[dict exists $on_chain [$inst getName]]} { set ended "[$inst getName] a second time"; break }
+      dict set on_chain [$inst getName] $i
+      set group [clock_group $inst]
+      if {$next_group ne "" && $next_group ne $group} {
+        lappend chain_faults "chain $i passes from [$inst getName] ($group) to $next_group without a lockup"
+      }
+      set next_group $group
+      incr length
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[string match DLLx1* $master_name] && [[$driver getMTerm] getName] eq "Q"} {
+      incr lockups
+      set next_group ""
+      set net [[$inst findITerm D] getNet]
+    } else {
+      set ended "$master_name [$inst getName]"
+    }
+    if {$net eq "NULL"} { set ended "an unconnected pin"; break }
+  }
+  if {$ended ne "scan_in\[$i\]"} { lappend chain_faults "scan_out\[$i\] leads back to $ended, not scan_in\[$i\]" }
+  lappend lengths $length
+}
+set off_chain [expr {$flops - [dict size $on_chain]}]
+if {$off_chain} { lappend chain_faults "$off_chain scan flops on no chain" }
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+if {$spread > 1} { lappend chain_faults "chain lengths differ by $spread" }
+report scan:chains [expr {![llength $chain_faults]}] \
+  "$chain_count chains of [join $lengths /] flops, $lockups lockup latches: [join [lrange $chain_faults 0 4] {; }]"
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAIL ($failures)"

@@ -40,11 +40,6 @@ names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "AXI4-Lite protection bits carry no meaning for this register file, which grants every access"
 
 [[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the scan chains are not stitched yet, so the scan inputs reach no flop"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the scan outputs stay tied low until the chains are stitched"
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hand each scan chain over from the ctrl clock gate's registers to core registers"

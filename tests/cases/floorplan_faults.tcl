@@ -73,6 +73,36 @@ switch $fault {
     $encoder addPoint 1000 5000
     $encoder end
   }
+  skipped_flop {
+    # One scan flop left out of its chain: the next flop reads the scan input of the one skipped
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} break
+    }
+    set skipped_source [[$inst findITerm SI] getNet]
+    set follower ""
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} { set follower $iterm }
+    }
+    if {$follower eq ""} { error "floorplan_faults: [$inst getName] drives no SI directly" }
+    $follower disconnect
+    $follower connect $skipped_source
+  }
+  missing_lockup {
+    # A lockup latch taken out: the ctrl flop before it feeds the core flop after it directly
+    foreach inst [$block getInsts] {
+      if {[string match scan_lockup_* [$inst getName]]} break
+    }
+    set source [[$inst findITerm D] getNet]
+    set loads {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
   default {
     error "floorplan_faults: unknown fault $fault"
   }
