@@ -29,13 +29,14 @@ place:
 	$(ORFS) place
 	$(ORFS) place_repair_timing
 
-cts:
+# Clock tree, routing and GDS from the placement
+cts: place
 	$(ORFS) cts
 
-route:
+route: cts
 	$(ORFS) route
 
-gds:
+gds: route
 	$(ORFS) finish
 
 # Cells and timing of the placed design, into the flow's log folder
@@ -63,7 +64,8 @@ check-floorplan:
 
 # Each planted fault must fail its own item of the check
 FLOORPLAN_FAULTS = north_pin:pins:north south_pin_east:pins:sides macro_facing_macro:macros:pins_facing_logic \
-	cell_in_keepout:macros:keepout plain_flop:scan:flops wire_on_m8:routing:wires
+	cell_in_keepout:macros:keepout plain_flop:scan:flops wire_on_m8:routing:wires \
+	skipped_flop:scan:chains missing_lockup:scan:chains
 test-check-floorplan:
 	mkdir -p $(CHECK_DIR)
 	@for entry in $(FLOORPLAN_FAULTS); do \
@@ -106,9 +108,48 @@ ci-flow:
 	signoff run signoff/isere_spp.toml -D variant=$(VARIANT) --early $(PLACED) \
 	  --out $(SIGNOFF_OUT)/ci-early-$(VARIANT) -j $(NUM_CORES)
 
+# Final design: SLVT share, and the floorplan and scan check on the routed database
+FINAL = $(RESULTS)/6_final.odb
+.PHONY: check-final
+check-final:
+	mkdir -p $(CHECK_DIR)
+	FINAL_ODB=$(FINAL) openroad -exit -no_splash scripts/check_final.tcl
+	PLACED_ODB=$(FINAL) $(CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# A database with 40% of its cells swapped to SLVT must fail the final check
+.PHONY: test-check-final
+test-check-final:
+	mkdir -p $(CHECK_DIR)
+	FINAL_ODB=$(FINAL) FAULT_ODB=$(CHECK_DIR)/slvt_fault.odb openroad -exit -no_splash tests/cases/slvt_fault.tcl
+	@if FINAL_ODB=$(CHECK_DIR)/slvt_fault.odb openroad -exit -no_splash scripts/check_final.tcl \
+	    > $(CHECK_DIR)/slvt_fault.log 2>&1; then \
+	  echo "test-check-final: the SLVT fault passed the check"; exit 1; \
+	fi
+	grep -q "^FAIL cells:slvt:" $(CHECK_DIR)/slvt_fault.log
+	@echo "test-check-final: the SLVT fault fails cells:slvt as it should"
+
+# Sign-off: the flow to GDS, the signoff command on every check in both modes, then the project's
+# own checks. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds
+	@status=0; \
+	signoff run signoff/isere_spp.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT)/full-$(VARIANT) \
+	  -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) check-final || status=1; \
+	$(MAKE) test-check-final || status=1; \
+	$(MAKE) scan-sim NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.json || status=1; \
+	$(MAKE) four-state-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) test-scan-sim test-four-state-sim || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: some step failed, see above"; fi; \
+	exit $$status
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK)/*/asap7/isere_spp/$(VARIANT)
+
+# Scan shift and four-state simulations
+include sim.mk
 
 # Any ORFS target, such as flow-2_1_floorplan or flow-gui_floorplan
 flow-%:

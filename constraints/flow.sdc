@@ -8,3 +8,12 @@ unset_case_analysis [get_ports scan_en]
 # changes between shift and capture
 set_multicycle_path -setup -start 6 -from [get_ports scan_en]
 set_multicycle_path -hold -start 5 -from [get_ports scan_en]
+
+# Give the scan inputs of the flops the 10 ns of the shift clock, counted in core cycles. SE selects
+# SI only with scan_en at 1, which func.sdc holds at 0 and shift.sdc times at the shift period, so
+# these paths never run at the core clock. Hold stays at the same edge, so the flow repairs it.
+set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+if {[llength $scan_inputs]} {
+  set_multicycle_path -setup -end 11 -to $scan_inputs
+  set_multicycle_path -hold -end 10 -to $scan_inputs
+}

@@ -690,6 +690,60 @@ revision's width, since south pins are frozen when the east edge moves.
 no signal pin. Signals use M2 to M7.
 
 
+Scan
+----
+
+Every flop is replaced by the SDFH scan flop of the same drive and flavor
+once synthesis is done, with SE on ``scan_en``. The flop has only a QN
+output, so each stage of a chain inverts the shifted data. After global
+placement the flops are split into eight chains by location, ``scan_in[i]``
+to ``scan_out[i]``:
+
+- The flops are sorted by x and cut into eight strips of equal count. The
+  strips are given to the chains in the x order of their ``scan_in`` pins.
+- Inside a strip the chain climbs the western half from south to north and
+  returns down the eastern half, so that it starts and ends near the south
+  edge where the scan pins are.
+- The ``ctrl`` registers of a strip open its chain as one block. A lockup
+  latch (DLLx1, transparent while its clock is low) clocked by the last of
+  them hands the chain over to the core registers. The issue queue's entry
+  gates are leaf gates of the core tree, so no lockup is needed at them.
+- A new buffer drives each ``scan_out`` from the chain's last flop, in place
+  of the tie cell that held the port low.
+
+The chains are within one flop of each other in length. The flow writes the
+chain order and the stitched netlist beside its results, so that the strip
+revision starts from the same chains. Shift mode holds ``scan_en`` at 1,
+which also opens every clock gate, and runs ``clk_core`` at 100 MHz.
+
+
+Clock tree
+----------
+
+``clk_core`` enters in the middle of the south edge. The flow's tree builder
+builds the ``core`` tree and a tree behind each clock gate: the ``ctrl`` gate
+and the issue queue's 96 entry gates. The trees use LVT buffers of drive 4 to
+12, are estimated with M5's resistance and are routed on M4 to M7.
+
+The project's own steps after the tree builder set the latencies:
+
+- The macros' clock pins are taken off before the tree is built. Each macro
+  then gets a buffer of its own beside its clock pin, fed from the net above
+  the leaf of its nearest register, so that it is clocked with its registers
+  and its pin load stays off their leaves.
+- Each gated branch is brought to the mean latency of the ungated registers
+  at the slow corner, within 15 ps. The tree builder pads a gate's input with
+  a chain of delay buffers, which came out about 220 ps too long for the
+  ``ctrl`` gate, so buffers come off that chain where a branch is late and go
+  in ahead of the gate where it is early.
+
+The port budgets count from the mean clock arrival at the registers, so the
+constraints are read again once the tree is built, and setup and hold are
+repaired from there. The registers at the ports are leaves of the same
+balanced tree, and the flow reports their spread around the mean at each
+corner.
+
+
 Power grid
 ----------
 

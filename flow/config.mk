@@ -52,6 +52,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
 
+# Scan: eight chains stitched by location once the cells have their global places
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
+# Clock tree: LVT buffers, wires estimated on M5 and routed on M4 to M7, macro clock pins hung on
+# the register tree after it is built, then the constraints read again and timing repaired
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MIN_CLK_ROUTING_LAYER = M4
+
 # Timing repair
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
@@ -59,6 +70,10 @@ export SETUP_SLACK_MARGIN = 0
 # Routing: signals on M2 to M7, M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report and GDS. The fakeram macros have no layout in the kit, so the merge leaves them empty.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/pre_final_report.tcl
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # Reports. make timing-place stands in for the stock metrics, which cost half a minute a stage.
 export SKIP_REPORT_METRICS = 1

@@ -30,11 +30,23 @@ proc is_buffer {inst} {
   return [regexp {^BUFx} [[$inst getMaster] getName]]
 }
 
-# The net that a scan input port reaches, through the port buffer if there is one
+# The net that a scan input port reaches through its port buffer. The flow buffers only the ports
+# that had loads, so the scan inputs get their buffer here, beside the pin.
 proc scan_in_net {block port} {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { scan_error "port $port is missing or unconnected" }
   set net [$bterm getNet]
+  if {![llength [$net getITerms]]} {
+    set base [string map {\[ _ \] ""} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${base}_buffer]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {max([$box yMax], [[$block getCoreArea] yMin])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${base}_buffered]
+    [$buffer findITerm Y] connect $net
+    return $net
+  }
   while {1} {
     set next ""
     foreach iterm [$net getITerms] {

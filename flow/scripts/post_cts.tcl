@@ -1,0 +1,83 @@
+# Clock tree, after the tree is built
+
+set block [ord::get_db_block]
+
+# Find each macro's nearest register that shared its clock net before the tree
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach entry $::macro_clocks {
+  lassign $entry macro_name pin_name root_name
+  set macro [$block findInst $macro_name]
+  set clock_pin [$macro findITerm $pin_name]
+  lassign [pin_center $clock_pin] mx my
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match SDFH* $master_name]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    # Follow the flop's clock net up through the tree's buffers to the net it started on
+    set net $clock
+    while {$net ne "NULL" && [$net getName] ne $root_name} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} { set net NULL; break }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq "NULL"} continue
+    lassign [pin_center [$inst findITerm CLK]] fx fy
+    set distance [expr {abs($fx - $mx) + abs($fy - $my)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $clock
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "post_cts: no register shares the clock $root_name of $macro_name" }
+
+  # Drive the macro from its own buffer beside its clock pin, fed from the net above that leaf. The
+  # macro then sees its registers' latency, and its pin load stays off the register leaves.
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  if {![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} { error "post_cts: $macro_name's nearest leaf has no buffer" }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${macro_name}_clock_buffer]
+  $buffer setLocation [expr {int($mx) - [[$buffer getMaster] getWidth]}] [expr {int($my)}]
+  $buffer setPlacementStatus PLACED
+  set macro_clock [odb::dbNet_create $block ${macro_name}_clock]
+  $macro_clock setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $macro_clock
+  $clock_pin connect $macro_clock
+  puts [format "post_cts: %s/%s driven by its own %s from %s, %.1f um from its nearest register" $macro_name $pin_name \
+    [[$leaf_buffer getMaster] getName] [$feed getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# Bring each clock gate's branch to the ungated registers' latency
+source $::env(PROJECT_DIR)/flow/scripts/balance_clock_gates.tcl
+
+# Port budgets follow the tree: read the constraints again with the tree built
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts_tree.sdc
+
+puts "post_cts: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "post_cts: after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+source $::env(PROJECT_DIR)/flow/scripts/report_port_clocks.tcl
