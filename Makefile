@@ -99,7 +99,7 @@ ci:
 	$(MAKE) ci-flow
 
 ci-function:
-	signoff run signoff/isere_spp.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function -j $(NUM_CORES)
+	signoff run signoff/isere_spp.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function -j $(NUM_CORES)
 
 ci-flow:
 	$(MAKE) place

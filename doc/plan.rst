@@ -771,3 +771,12 @@ layer and move with the edge. Placement, macros and the clock tree are
 redone, and repair only resizes and buffers. The scan chains are stitched
 once, in the base, and the strip starts from that stitched netlist. Both
 revisions ship, and each signs off at its own utilization.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 909b60f, the last change to ``rtl/``, which the
+first pass to GDS was built from. From then on an RTL change needs a reason
+from a report, a review or a failing test, and its commit names that reason.
+Coverage runs in CI from the freeze on.

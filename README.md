@@ -70,7 +70,7 @@ three throughput weaknesses of the current micro-architecture (W1 to W3 in
 [doc/design_review.rst](doc/design_review.rst)); the specification's throughput
 figures hold.
 
-The RTL is not frozen yet.
+The RTL is frozen at 909b60f (see *RTL freeze* in [doc/plan.rst](doc/plan.rst)). From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit, and coverage runs in CI.
 
 ## Building and testing
 
@@ -84,8 +84,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/isere_spp.toml --only lock,design,bench,mutants`
-(the twelve bench runs on the RTL and the mutation check), then the flow
+It runs `signoff run signoff/isere_spp.toml --only lock,design,bench,mutants,coverage`
+(the twelve bench runs on the RTL, the mutation check and coverage), then the flow
 through placement (`make place`), the floorplan and scan check with its six
 planted faults, and `signoff run --early` on the placed database. It took 26
 minutes on eight threads from a clean checkout.
