@@ -7,8 +7,10 @@ PYTHON_EXE ?= python3
 export TMPDIR := /tmp
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on make's command line.
-# DFFHQx4 is barred because it has no scan twin.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+# DFFHQx4 is barred because it has no scan twin. The weak xp cells stay barred, except the HB delay
+# cells, which give hold repair more delay per cell than buffers do.
+DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+	O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4*
 
 FLOW_WORK = $(CURDIR)/build/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
