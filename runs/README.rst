@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is a flow run that decided something. Timing is setup at the slow
-corner with ideal clocks, estimated placement parasitics, 30 ps uncertainty
-and 5% derates, from OpenSTA on the saved database. Cells are standard cells
+corner with estimated placement parasitics, 30 ps uncertainty and 5%
+derates, from OpenSTA on the saved database: with ideal clocks up to
+placement, and with the clock tree after it. Cells are standard cells
 without taps, endcaps and macros. A record of each run stands beside this
 file.
 
@@ -60,3 +61,33 @@ file.
      - not run
      - 36,122
      - 5,953
+   * - `cts-tree <cts-tree.rst>`_ (run d)
+     - 6398c17
+     - clock tree and its repair
+     - -17.4
+     - -19.4
+     - -10.6 (4,095 hold buffers)
+     - not run
+     - not run
+     - 41,765
+     - 6,518
+   * - `route-1 <route-1.rst>`_
+     - 6398c17
+     - global route, stopped after 37 min without converging
+     - -17.4
+     - -19.4
+     - -10.6
+     - not converged
+     - not run
+     - 41,765
+     - 6,518
+   * - `route-2 <route-2.rst>`_
+     - b30fdc2
+     - global route, stopped after 40 min without converging
+     - -17.5
+     - -20.4
+     - -10.4 (1,509 hold repairs, HB cells)
+     - not converged
+     - not run
+     - 40,544
+     - 6,513

@@ -1,0 +1,107 @@
+route-2: global route with the HB delay cells, base variant
+===========================================================
+
+The placement of `route-1 <route-1.rst>`_, then ``make route
+NUM_CORES=12`` with the flow of commit b30fdc2, which frees the HB delay
+cells for hold repair. The global route again ran round after round of
+extra iterations and was stopped after 40 minutes, in its third round.
+
+The tree and its repair
+-----------------------
+
+The tree and the balancing came out as in run d of `cts-tree
+<cts-tree.rst>`_. The repair after the tree::
+
+    [INFO RSZ-0032] Inserted 1509 hold buffers.
+    post_cts: after repair
+    worst slack max -17.49
+    tns max -20.43
+    worst slack min -10.35
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree's repair
+     - route-1
+     - route-2
+   * - Hold repairs
+     - 4,095 buffers
+     - 1,509 (2,873 HB cells in the design)
+   * - Standard cells
+     - 41,765
+     - 40,544
+   * - Cell area (um2)
+     - 6,518
+     - 6,513
+   * - Setup WNS / TNS (ps)
+     - -17.4 / -19.4
+     - -17.5 / -20.4
+   * - SLVT share
+     - 7.8%
+     - 8.0%
+
+The HB cells cut the number of hold cells by more than half, but not their
+area, so the density of the west band stayed where it was.
+
+Diagnosis
+---------
+
+A second global route of the same database with the layer adjustment at
+0.15 instead of the platform's 0.25 also went into extra iterations, so the
+overflow is not a matter of the router's reserve. A wire-demand estimate
+over 5 um bins (each net's bounding box, with 1/height of horizontal and
+1/width of vertical wire per unit area) shows where it is. In the logic band
+between the macro rows, from x = 35 to 105 um and y = 50 to 70 um, the
+horizontal demand is 50 to 68 um of wire per um2, against about 62 tracks
+per um on M2, M4 and M6 together before any reserve, while the vertical
+demand there is 10 to 17. The band is about 30 um tall and carries every
+west to east connection under the macros, which block M1 to M4.
+
+In a window of the band at x = 60 to 80 um, y = 55 to 65 um, nets that
+connect issue queue registers make up a third of the horizontal demand
+(51 um/um2 in all). At placement only 48% of the queue's cells were inside
+the west band, so its broadcast and select buses spread east through the
+band. A lower placement density (0.56, with the routability mode held to
+0.64, run ``trialp``) left the placer's own estimate unchanged at 7.4% of
+its tiles over capacity.
+
+Fence trial
+-----------
+
+Run ``trialf`` placed the same floorplan with the queue's 4,879 registers and
+entry clock gates in an inclusive region over the west band (odb region and
+group, created before the first global placement from a script given on the
+command line, not kept in the flow). The band is too small for them at the
+placer's density, and the placer's own estimate got worse, so the trial was
+stopped in global placement::
+
+    [WARNING GPL-0302] Target density 0.6200 is too low for the available free area.
+    [INFO GPL-0042] Number of overflowed tiles: 11928 (19.39%)
+    [INFO GPL-0079] New target density: 1.0364503
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placer's estimate, first routability round
+     - base
+     - trialp (density 0.56)
+     - trialf (queue fenced)
+   * - Tiles over capacity
+     - 7.69%
+     - 7.36%
+     - 14.43%
+   * - Mean congestion of the worst 0.5%
+     - 1.34
+     - 1.33
+     - 1.68
+
+What follows
+------------
+
+The overflow comes from the floorplan: a 30 um logic band under the macros
+that block M1 to M4 carries the west to east traffic, and the 96-entry
+queue does not fit the west band. Routing needs a floorplan that gives
+that traffic more room, such as a taller logic band or macros arranged so
+that M6 over them takes the long west to east buses, and a queue region
+that holds the whole queue. Placement and global route of such a floorplan
+are the next runs.

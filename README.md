@@ -23,24 +23,30 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 ## Status
 
 The design is **not signed off**. The RTL, the reference model and the bench
-are complete at full size, and the flow reaches placement. Clock tree,
-routing, GDS and the full sign-off run have not been run yet; the checks that
-need them are listed in [signoff/pending](signoff/pending).
+are complete at full size, and the RTL is frozen. The flow stitches the scan
+chains, builds and balances the clock tree and repairs timing after it, but
+its global route has not converged yet (runs
+[route-1](runs/route-1.rst) and [route-2](runs/route-2.rst)), so there is no
+routed database, GDS or full sign-off run. The checks that need them are
+listed in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | placed WNS -2.6 ps, TNS -2.6 ps (slow corner, ideal clocks, after setup repair); no clock tree yet | 909b60f, [place-d96h](runs/place-d96h.rst) |
+| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | after the clock tree and its repair, WNS -17.5 ps, TNS -20.4 ps (slow corner, placement parasitics, the flow's own timing); not routed | b30fdc2, [route-2](runs/route-2.rst) |
+| Clock tree | balanced, port registers near the mean | gated branches within 15 ps of the ungated registers; port registers -8.8 to +5.6 ps from the core mean, -13.7 to +12.4 ps from the ctrl mean (slow corner) | 6398c17, [cts-tree](runs/cts-tree.rst) |
+| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 6 lockup latches; `make scan-sim` passes on the stitched netlist | 6398c17, [cts-tree](runs/cts-tree.rst) |
 | Accesses per cycle | at least 0.5 | 0.5 | 04fee75, bench `+test=workload` |
 | Evaluations per access | at least 2.0 | 2.0 | 04fee75, bench `+test=workload` |
 | Latency, access to first prefetch | at most 12 cycles | 11 cycles | 04fee75, bench `+test=latency` |
 | Cells | about 50,000 placed | 36,122 placed at `QUEUE_DEPTH` 96, the largest accepted depth (34,439 synthesized) | 909b60f, [place-d96h](runs/place-d96h.rst) |
 | Starting utilization | 50% | 50.08% | 909b60f, [place-d96h](runs/place-d96h.rst) |
 | Outline | about 1.5:1, west edge short | 171.1 by 113.9 um core (1.50:1), west edge short | 909b60f, [place-d96h](runs/place-d96h.rst) |
-| SLVT share | at most 32% of cells | 8.1% | 909b60f, [place-d96h](runs/place-d96h.rst) |
+| SLVT share | at most 32% of cells | 8.0% after the clock tree (40,544 cells) | b30fdc2, [route-2](runs/route-2.rst) |
 | Static IR drop | 2.5% per rail | 1.44% VDD, 1.30% VSS on the placed database, with an assumed 50 mW of cells (estimate) | dc9048a, [place-d96r](runs/place-d96r.rst) |
 | Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl` | 909b60f, [place-d96h](runs/place-d96h.rst) |
 | Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` | 909b60f, [place-d96h](runs/place-d96h.rst) |
-| Hold, routing, DRC, LVS | no violation | not run yet | |
+| Hold | no violation at FF | -10.4 ps after the tree's repair, placement parasitics, the flow's own timing; not routed | b30fdc2, [route-2](runs/route-2.rst) |
+| Routing, DRC, LVS | no violation | global route does not converge yet | b30fdc2, [route-2](runs/route-2.rst) |
 
 The cell count stays under the specification's estimate of about 50,000 even
 with the issue queue at its largest accepted depth of 96 entries: 36,122
@@ -62,6 +68,8 @@ netlist; mutants run again in every CI run.
 | Coverage (`--only coverage`) | 100% of lines (698) and branches (330) |
 | Mutants (`--only mutants`) | 29 of 30 caught over all modules, 20 of 20 in control logic |
 | Gate-level runs on the synthesized netlist (`--only gatesim`) | all twelve runs pass from three random starts and from all ones; the final netlist does not exist yet |
+| Scan shift simulation (`make scan-sim`) | passes on the stitched placement netlist, every chain at its length and inversion |
+| Four-state simulation (`make four-state-sim`) | passes on the synthesized netlist: no control output unknown after reset in 766 cycles |
 
 The one surviving mutant inverts the clock at the clock gate of one issue-queue
 entry, which then loads half a cycle early with the same data; no zero-delay
@@ -90,9 +98,14 @@ through placement (`make place`), the floorplan and scan check with its six
 planted faults, and `signoff run --early` on the placed database. It took 26
 minutes on eight threads from a clean checkout.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make image` (the
-layout picture), `make check-floorplan`. Build results go to `build/`, which
-can be a link to a cache folder.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make gds`, `make image` (the layout picture),
+`make check-floorplan`, `make scan-sim`, `make four-state-sim` and
+`make signoff`, which runs the flow to GDS, `signoff run` on every check in
+both modes, the final checks (`scripts/check_final.tcl`, the floorplan and
+scan check on the routed database) and both simulations, and fails if any of
+them fails. Build results go to `build/`, which can be a link to a cache
+folder.
 
 ## Layout of the repository
 
