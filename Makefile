@@ -93,6 +93,19 @@ image:
 	IMAGE_LEFS="$(call orfs_var,TECH_LEF) $(call orfs_var,SC_LEF) $(call orfs_var,ADDITIONAL_LEFS)" \
 	  $(PYTHON_EXE) flow/scripts/layout_image.py $(IMAGE_DIR)/$(VARIANT)_place.def $(IMAGE_DIR)/$(VARIANT)_place.png
 
+# Wire demand map of a database (DEMAND_ODB, default the clock tree's), drawn over its layout
+DEMAND_ODB ?= $(RESULTS)/4_cts.odb
+.PHONY: demand-image
+demand-image:
+	mkdir -p $(IMAGE_DIR)
+	DEMAND_ODB=$(DEMAND_ODB) DEMAND_CSV=$(IMAGE_DIR)/$(VARIANT)_demand.csv \
+	  openroad -exit -no_splash scripts/report_wire_demand.tcl | tee $(IMAGE_DIR)/$(VARIANT)_demand.log
+	echo 'read_db $(DEMAND_ODB); write_def $(IMAGE_DIR)/$(VARIANT)_demand.def' | openroad -exit -no_splash
+	DEMAND_TRACKS=$$(sed -n 's/.*tracks per um: \([0-9.]*\) horizontal.*/\1/p' $(IMAGE_DIR)/$(VARIANT)_demand.log) \
+	IMAGE_LEFS="$(call orfs_var,TECH_LEF) $(call orfs_var,SC_LEF) $(call orfs_var,ADDITIONAL_LEFS)" \
+	  $(PYTHON_EXE) flow/scripts/layout_image.py $(IMAGE_DIR)/$(VARIANT)_demand.def $(IMAGE_DIR)/$(VARIANT)_demand.png \
+	  $(IMAGE_DIR)/$(VARIANT)_demand.csv
+
 # Continuous integration: function, then the flow through placement with its checks
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 .PHONY: ci ci-function ci-flow

@@ -57,6 +57,14 @@ per um on M2, M4 and M6 together before any reserve, while the vertical
 demand there is 10 to 17. The band is about 30 um tall and carries every
 west to east connection under the macros, which block M1 to M4.
 
+.. image:: ../doc/images/isere_spp_demand.png
+
+*The clock-tree database of route-2 with its horizontal wire demand
+(``make demand-image``, drawn by ``scripts/report_wire_demand.tcl`` and
+``flow/scripts/layout_image.py``): orange bins need over 75% of the 64.2
+horizontal tracks per um of M2, M4 and M6, red bins need more than all of
+them. The worst bin, at x = 76, y = 56 um, needs 78.6 um/um2.*
+
 In a window of the band at x = 60 to 80 um, y = 55 to 65 um, nets that
 connect issue queue registers make up a third of the horizontal demand
 (51 um/um2 in all). At placement only 48% of the queue's cells were inside

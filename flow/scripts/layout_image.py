@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+demand_file = sys.argv[3] if len(sys.argv) > 3 else None
 
 # Read the DEF with the technology, cell and macro LEFs
 options = db.LoadLayoutOptions()
@@ -36,13 +37,30 @@ for source, target in (("M9", straps), ("M4.PIN", pins), ("M5.PIN", pins)):
     if index is not None:
         canvas.shapes(target).insert(top.shapes(index))
 
+# Shade the bins whose horizontal wire demand passes 75% and 100% of the tracks per um
+if demand_file:
+    limit = float(os.environ["DEMAND_TRACKS"])
+    busy = picture.layer(6, 0, "demand_busy")
+    over = picture.layer(7, 0, "demand_over")
+    scale = 1.0 / picture.dbu
+    with open(demand_file) as handle:
+        next(handle)
+        for line in handle:
+            x0, y0, x1, y1, horizontal, _ = (float(value) for value in line.split(","))
+            box = db.Box(int(x0 * scale), int(y0 * scale), int(x1 * scale), int(y1 * scale))
+            if horizontal > limit:
+                canvas.shapes(over).insert(box)
+            elif horizontal > 0.75 * limit:
+                canvas.shapes(busy).insert(box)
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(picture, False)
 view.clear_layers()
-for layer, color, pattern in ((5, 0x000000, 1), (2, 0x6d8cc0, 0), (1, 0x505050, 0), (3, 0xb04040, 5), (4, 0xe09000, 0)):
+for layer, color, pattern in ((5, 0x000000, 1), (2, 0x6d8cc0, 0), (1, 0x505050, 0), (3, 0xb04040, 5), (4, 0xe09000, 0),
+                              (6, 0xf0a000, 2), (7, 0xe00000, 2)):
     properties = lay.LayerPropertiesNode()
     properties.source = f"{layer}/0@1"
     properties.fill_color = color

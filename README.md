@@ -30,6 +30,13 @@ its global route has not converged yet (runs
 routed database, GDS or full sign-off run. The checks that need them are
 listed in [signoff/pending](signoff/pending).
 
+![Horizontal wire demand of the clock-tree database over its layout](doc/images/isere_spp_demand.png)
+
+*The clock-tree database of run route-2 with its horizontal wire demand
+(`make demand-image`): orange bins need over 75% of the horizontal tracks of
+M2, M4 and M6, red bins more than all of them. The logic band between the
+macro rows carries the west to east traffic and is over capacity.*
+
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | after the clock tree and its repair, WNS -17.5 ps, TNS -20.4 ps (slow corner, placement parasitics, the flow's own timing); not routed | b30fdc2, [route-2](runs/route-2.rst) |
