@@ -43,6 +43,21 @@ The tree and the balancing came out as in run d of `cts-tree
 The HB cells cut the number of hold cells by more than half, but not their
 area, so the density of the west band stayed where it was.
 
+Worst endpoints of the saved tree database (``flow.sdc``, slow corner for
+setup, fast for hold, placement parasitics)::
+
+    setup core  u_issue_queue.head[7]$_SDFFE_PN0P_/D                 -17.49
+                u_issue_queue.head[5]$_SDFFE_PN0P_/D                  -1.04
+                u_access_in.overrun_drop$_SDFF_PN0_/D                 -0.90
+    setup ctrl  u_axi_regs.s_axi_rdata[25]$_SDFFE_PP0P_/D              9.03
+    hold core   u_perceptron.e6_sig[9]$_DFF_P_/SI                     -10.35
+                u_perceptron.u_weights_signature.u_bank1.u_macro/ce_in 8.04
+    hold ctrl   u_axi_regs.s_axi_rdata[2]$_SDFFE_PP0P_/SI              10.41
+
+The hold miss is a scan hop from an issue queue register to a perceptron
+register whose clock arrives 46 ps later, left after the detailed placement
+that follows the repair.
+
 Diagnosis
 ---------
 
