@@ -39,13 +39,10 @@ def run():
             return fail(f"{path} does not exist")
     models, _ = sim_cell_models.generate(args.netlist, os.path.join(args.out, "models"))
     image = os.path.join(args.out, "four_state.vvp")
-    start = time.time()
     log("compiling with Icarus Verilog")
-    result = subprocess.run(["iverilog", "-g2012", "-o", image] + models + [args.netlist, TESTBENCH],
-                            capture_output=True, text=True)
-    compile_seconds = time.time() - start
-    if result.returncode != 0:
-        print(result.stdout + result.stderr)
+    compiled, messages, compile_seconds = sim_cell_models.compile_icarus(image, models + [args.netlist, TESTBENCH])
+    if not compiled:
+        print(messages)
         return fail("compile failed")
     log(f"compiled in {compile_seconds:.0f} s")
 

@@ -130,13 +130,10 @@ def run():
     trace_path = os.path.join(args.out, "trace.txt")
     if os.path.exists(trace_path):
         os.remove(trace_path)
-    start = time.time()
     log("compiling with Icarus Verilog")
-    result = subprocess.run(["iverilog", "-g2012", "-o", image] + models + [args.netlist, TESTBENCH],
-                            capture_output=True, text=True)
-    compile_seconds = time.time() - start
-    if result.returncode != 0:
-        print(result.stdout + result.stderr)
+    compiled, messages, compile_seconds = sim_cell_models.compile_icarus(image, models + [args.netlist, TESTBENCH])
+    if not compiled:
+        print(messages)
         raise ScanFailure("compile failed")
     log(f"compiled in {compile_seconds:.0f} s, shifting {cycles} cycles at 10 ns")
     start = time.time()

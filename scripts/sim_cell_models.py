@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+import time
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIBERTY_DIR = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
@@ -153,6 +154,13 @@ def macro_model(name):
 
     # Drop the timing block, which Icarus cannot parse and a zero-delay run does not need
     return re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
+
+
+def compile_icarus(image, sources):
+    """Compile the sources into an Icarus image; returns (ok, messages, seconds)."""
+    start = time.time()
+    result = subprocess.run(["iverilog", "-g2012", "-o", image] + sources, capture_output=True, text=True)
+    return result.returncode == 0, result.stdout + result.stderr, time.time() - start
 
 
 def generate(netlist, out_dir):
