@@ -80,9 +80,11 @@ west to east connection under the macros, which block M1 to M4.
 horizontal tracks per um of M2, M4 and M6, red bins need more than all of
 them. The worst bin, at x = 76, y = 56 um, needs 78.6 um/um2.*
 
-In a window of the band at x = 60 to 80 um, y = 55 to 65 um, nets that
-connect issue queue registers make up a third of the horizontal demand
-(51 um/um2 in all). At placement only 48% of the queue's cells were inside
+Traced back through logic to the nearest named register or net, 97% of the
+horizontal demand in the band's middle (x = 55 to 100 um, y = 47 to 67 um,
+47.6 um/um2) belongs to the issue queue, and 61% of it comes from nets
+that span 30 to 80 um. Of the flops placed in that window, 642 are issue
+queue registers and one is not. At placement only 48% of the queue's cells were inside
 the west band, so its broadcast and select buses spread east through the
 band. A lower placement density (0.56, with the routability mode held to
 0.64, run ``trialp``) left the placer's own estimate unchanged at 7.4% of
@@ -102,6 +104,9 @@ stopped in global placement::
     [INFO GPL-0042] Number of overflowed tiles: 11928 (19.39%)
     [INFO GPL-0079] New target density: 1.0364503
 
+Run ``trialg`` repeated the fence with the placement density at 0.68, which
+gave the same warning and the same estimate.
+
 .. list-table::
    :header-rows: 1
 
@@ -109,22 +114,28 @@ stopped in global placement::
      - base
      - trialp (density 0.56)
      - trialf (queue fenced)
+     - trialg (fenced, density 0.68)
    * - Tiles over capacity
      - 7.69%
      - 7.36%
      - 14.43%
+     - 14.42%
    * - Mean congestion of the worst 0.5%
      - 1.34
      - 1.33
      - 1.68
+     - 1.70
 
 What follows
 ------------
 
-The overflow comes from the floorplan: a 30 um logic band under the macros
-that block M1 to M4 carries the west to east traffic, and the 96-entry
-queue does not fit the west band. Routing needs a floorplan that gives
-that traffic more room, such as a taller logic band or macros arranged so
-that M6 over them takes the long west to east buses, and a queue region
-that holds the whole queue. Placement and global route of such a floorplan
-are the next runs.
+The overflow comes from the issue queue's place in the floorplan. At depth
+96 the queue is about 1,770 um2 of cells, and the 30 um west band, which
+also holds the access registers and the logic of the west macros, takes
+only half of it. The rest spreads east through the logic band, where its
+broadcast and select buses run west to east under macros that block M1 to
+M4. A fence over the west band alone is too small for the queue at the
+placer's densities. Routing needs room for the whole queue beside the
+west edge, for example a wider west band with the west macros moved east
+or into the band's ends, and a queue region sized from its cell area.
+Placement and global route of such a floorplan are the next runs.
