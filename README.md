@@ -28,7 +28,10 @@ chains, builds and balances the clock tree and repairs timing after it, but
 its global route has not converged yet (runs
 [route-1](runs/route-1.rst) and [route-2](runs/route-2.rst)), so there is no
 routed database, GDS or full sign-off run. The checks that need them are
-listed in [signoff/pending](signoff/pending).
+listed in [signoff/pending](signoff/pending). The cause is the floorplan:
+half of the 96-entry issue queue does not fit the west band and spreads
+into the logic band between the macro rows, where its west to east buses
+need more horizontal tracks than M2, M4 and M6 give.
 
 ![Horizontal wire demand of the clock-tree database over its layout](doc/images/isere_spp_demand.png)
 
