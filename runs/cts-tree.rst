@@ -8,6 +8,11 @@ means over each group of register clock pins, midway between early and late,
 from ``/opt/signoff/sdc.tcl``'s measurement on the saved tree database, with
 placement parasitics and clock wires estimated on M5.
 
+The stitcher put the 7,563 scan flops in eight chains of 945 and 946 flops
+with 6 lockup latches, and ``make check-floorplan`` passed every item,
+``scan:chains`` included. ``make scan-sim`` on the stitched netlist passed
+(1,010 shift cycles, every chain at its length and inversion).
+
 Run a: stock tree, macro clock pins on the nearest register leaf
 -----------------------------------------------------------------
 
