@@ -91,3 +91,13 @@ file.
      - not run
      - 40,544
      - 6,513
+   * - `trialw <trialw.rst>`_
+     - a96bb49, west band 40 um
+     - global route, overflow left
+     - -1.3
+     - -1.3
+     - +9.8 (2,803 hold repairs)
+     - extra iterations
+     - not run
+     - 39,709
+     - 6,409
