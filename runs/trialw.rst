@@ -52,8 +52,16 @@ design, as does ``signoff --early``.
 
 The horizontal demand in the logic band fell by a fifth, to 85% of the 64.2
 tracks per um of M2, M4 and M6, and timing after the tree is all but met.
-The global route still began extra iterations to remove overflow, so the
-band is still short of room once the router's reserve is counted.
+The global route still ran a full round of 30 extra iterations (about 35
+minutes) without removing the overflow, dropped the clock rule of one
+issue queue branch, and started a second round::
+
+    [INFO GRT-0102] Start extra iteration 29/30
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_issue_queue...
+    [INFO GRT-0102] Start extra iteration 1/30
+
+So the band is still short of room once the router's 25% reserve is
+counted.
 
 The balancing left 19 of the queue's entry branches 15 to 19 ps late,
 because nothing stood ahead of their gates that could come off. One core
