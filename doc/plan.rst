@@ -661,14 +661,17 @@ upright in two rows, one along the north edge and one along the south edge,
 with a horizontal logic band between them for the west to east traffic. Each
 macro's pin side faces the channel that holds its logic.
 
-- The west band, 40 um wide and the full height, holds the access input
+- The west band, 30 um wide and the full height, holds the access input
   registers as a column at the southern half of the west edge and the issue
   queue over the whole height, with its compare, select and output registers
   beside the ``pf_`` pins on the northern half. At depth 96 the queue's cells
-  take about 1,770 um\ :sup:`2` of the band's 4,560 um\ :sup:`2`. The queue
-  needs this width: in a 30 um band half of it spread into the logic band,
-  whose horizontal tracks its buses then overflowed. The south row gives up
-  the width, with its channels at 77% of their pin-derived width.
+  take about 1,770 um\ :sup:`2` of the band's 3,420 um\ :sup:`2`, and about
+  half of them spread into the logic band, whose horizontal tracks the
+  queue's buses then overflow. A 40 um band, which the plan first
+  estimated, holds two thirds of the queue, but the outline that the
+  synthesized area gives leaves it only with the south row's channels at
+  77% of their pin-derived width, where detailed placement failed on an
+  eight-thread run.
 - The signature table and the two pattern banks sit next to the west band.
   The banks face each other across one channel that holds the lookahead loop.
 - The ten weight macros sit in the middle as five facing pairs, three in the

@@ -32,16 +32,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan: scan netlist and outline, then macros and pins, then the grid.
-# The west band is 40 um, so that most of the issue queue fits beside the west edge. At 30 um half of
-# the queue spread into the logic band and overflowed its horizontal tracks. The south row's
-# channels then shrink to 77% of their pin-derived width.
+# The west band is 30 um. A 40 um band holds more of the issue queue and relieves the logic band, but
+# the south row's channels then shrink to 77% of their pin-derived width, and detailed placement
+# failed in them on an eight-thread run.
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/post_pdn.tcl
 export CORE_UTILIZATION_TARGET = 50
 export CORE_ASPECT = 1.5
-export WEST_BAND = 40
+export WEST_BAND = 30
 export EAST_RESERVE = 0.06
 export SOUTH_PIN_LIMIT = 0.85
 export MACRO_ROWS_HALO_X = 1

@@ -93,7 +93,7 @@ file.
      - 6,513
    * - `trialw <trialw.rst>`_
      - a96bb49, west band 40 um
-     - global route, overflow left
+     - global route, overflow left; detailed placement failed at eight threads
      - -1.3
      - -1.3
      - +9.8 (2,803 hold repairs)

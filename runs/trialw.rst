@@ -67,6 +67,15 @@ The balancing left 19 of the queue's entry branches 15 to 19 ps late,
 because nothing stood ahead of their gates that could come off. One core
 port register (``u_access_in.a0_addr[4]``) sits 17.5 ps ahead of the mean.
 
-The 40 um band is kept in the flow. The remaining overflow is the next
-work: the queue's third that still spills east, and the logic band's own
-traffic.
+A clean-checkout CI run of the flow with the 40 um band, at eight threads
+instead of four, failed in detailed placement::
+
+    [INFO DPL-0034] Detailed placement failed on the following 5 instances:
+    [INFO DPL-0035]  u_perceptron.u_weights_confidence.writeback_data\[17\]$_DFFE_PP_
+    [ERROR DPL-0036] Detailed placement failed.
+
+These registers belong to the confidence weight pair in the south row,
+whose channel the wider band had shrunk to 3.6 um. The flow therefore keeps
+the 30 um band. The next floorplan has to find the queue its room without
+starving the south row's channels, and the logic band still needs room for
+its own traffic.

@@ -32,9 +32,10 @@ sign-off run. The checks that need them are listed in
 [signoff/pending](signoff/pending). The cause is the floorplan: with a 30 um
 west band half of the 96-entry issue queue spread into the logic band
 between the macro rows, where its west to east buses need more horizontal
-tracks than M2, M4 and M6 give. A 40 um band, now in the flow, cut the
-worst horizontal demand by a fifth and all but met timing after the clock
-tree, but the band is still short of room.
+tracks than M2, M4 and M6 give. A 40 um band cut the worst horizontal
+demand by a fifth and all but met timing after the clock tree, but the
+global route still overflowed, and detailed placement failed in the south
+row's narrowed channels on an eight-thread run, so the flow keeps 30 um.
 
 ![Horizontal wire demand of the clock-tree database over its layout](doc/images/isere_spp_demand.png)
 
