@@ -46,8 +46,8 @@ macro rows carries the west to east traffic and is over capacity.*
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | after the clock tree and its repair, WNS -1.3 ps, TNS -1.3 ps (slow corner, placement parasitics, the flow's own timing); not routed | a96bb49 with a 40 um west band, [trialw](runs/trialw.rst) |
-| Clock tree | balanced, port registers near the mean | ctrl branch within 4 ps of the ungated registers, 19 queue entry branches 15 to 19 ps late; port registers -17.5 to +7.0 ps from the core mean, -2.1 to +2.2 ps from the ctrl mean (slow corner) | a96bb49 with a 40 um west band, [trialw](runs/trialw.rst) |
+| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | after the clock tree and its repair, WNS -17.5 ps, TNS -20.4 ps (slow corner, placement parasitics, the flow's own timing); not routed | b30fdc2, [route-2](runs/route-2.rst) |
+| Clock tree | balanced, port registers near the mean | gated branches within 15 ps of the ungated registers; port registers -8.8 to +5.6 ps from the core mean, -13.7 to +12.4 ps from the ctrl mean (slow corner) | 6398c17, [cts-tree](runs/cts-tree.rst) |
 | Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 6 lockup latches; `make scan-sim` passes on the stitched netlist | 6398c17, [cts-tree](runs/cts-tree.rst) |
 | Accesses per cycle | at least 0.5 | 0.5 | 04fee75, bench `+test=workload` |
 | Evaluations per access | at least 2.0 | 2.0 | 04fee75, bench `+test=workload` |
@@ -55,12 +55,12 @@ macro rows carries the west to east traffic and is over capacity.*
 | Cells | about 50,000 placed | 36,122 placed at `QUEUE_DEPTH` 96, the largest accepted depth (34,439 synthesized) | 909b60f, [place-d96h](runs/place-d96h.rst) |
 | Starting utilization | 50% | 50.08% | 909b60f, [place-d96h](runs/place-d96h.rst) |
 | Outline | about 1.5:1, west edge short | 171.1 by 113.9 um core (1.50:1), west edge short | 909b60f, [place-d96h](runs/place-d96h.rst) |
-| SLVT share | at most 32% of cells | 8.1% after the clock tree (39,709 cells) | a96bb49 with a 40 um west band, [trialw](runs/trialw.rst) |
+| SLVT share | at most 32% of cells | 8.0% after the clock tree (40,544 cells) | b30fdc2, [route-2](runs/route-2.rst) |
 | Static IR drop | 2.5% per rail | 1.44% VDD, 1.30% VSS on the placed database, with an assumed 50 mW of cells (estimate) | dc9048a, [place-d96r](runs/place-d96r.rst) |
 | Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl` | 909b60f, [place-d96h](runs/place-d96h.rst) |
 | Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` | 909b60f, [place-d96h](runs/place-d96h.rst) |
-| Hold | no violation at FF | +9.8 ps after the tree's repair, placement parasitics, the flow's own timing; not routed | a96bb49 with a 40 um west band, [trialw](runs/trialw.rst) |
-| Routing, DRC, LVS | no violation | global route does not converge yet | a96bb49 with a 40 um west band, [trialw](runs/trialw.rst) |
+| Hold | no violation at FF | -10.4 ps after the tree's repair, placement parasitics, the flow's own timing; not routed | b30fdc2, [route-2](runs/route-2.rst) |
+| Routing, DRC, LVS | no violation | global route does not converge yet | b30fdc2, [route-2](runs/route-2.rst) |
 
 The cell count stays under the specification's estimate of about 50,000 even
 with the issue queue at its largest accepted depth of 96 entries: 36,122
