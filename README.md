@@ -108,8 +108,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/isere_spp.toml --only lock,design,bench,mutants,coverage`
 (the twelve bench runs on the RTL, the mutation check and coverage), then the flow
-through placement (`make place`), the floorplan and scan check with its six
-planted faults, and `signoff run --early` on the placed database. It took 26
+through placement (`make place`), the floorplan and scan check with its eight
+planted faults, and `signoff run --early` on the placed database. It took 33
 minutes on eight threads from a clean checkout.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
