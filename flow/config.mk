@@ -37,11 +37,12 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # failed in them on an eight-thread run.
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/post_pdn.tcl
 export CORE_UTILIZATION_TARGET = 50
 export CORE_ASPECT = 1.5
-export WEST_BAND = 30
+export WEST_BAND = 48
 export EAST_RESERVE = 0.06
 export SOUTH_PIN_LIMIT = 0.85
 export MACRO_ROWS_HALO_X = 1
@@ -69,6 +70,7 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Routing: signals on M2 to M7, M8 and M9 for power only
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

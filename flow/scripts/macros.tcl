@@ -88,24 +88,30 @@ foreach row {north south} {
     lappend channels [expr {max($channel_floor, $pins * $width_per_pin)}]
   }
 
-  # Shrink the channels to fit, or share the spare width out as gaps between the groups
+  # Shrink the channels towards the floor to fit the row, or share the spare width out as gaps
   set needed [tcl::mathop::+ {*}$channels]
-  set spare [expr {$row_end - $row_start - $macro_width - $needed}]
-  set scale [expr {min(1.0, ($row_end - $row_start - $macro_width) / $needed)}]
-  set gap [expr {max(0.0, $spare / ([llength $channels] - 1))}]
-  if {$scale * [tcl::mathfunc::min {*}$channels] < $channel_floor} {
+  set floors [expr {[llength $channels] * $channel_floor}]
+  set room [expr {$row_end - $row_start - $macro_width}]
+  if {$room < $floors} {
     error [format "macros: the %s row needs %.1f um and has %.1f" $row \
-      [expr {$macro_width + $needed}] [expr {$row_end - $row_start}]]
+      [expr {$macro_width + $floors}] [expr {$row_end - $row_start}]]
   }
-  puts [format "macros: %s row channels at %.0f%% of their pin-derived width, %.2f um between groups" \
-    $row [expr {100 * $scale}] $gap]
+  set scale [expr {min(1.0, ($room - $floors) / ($needed - $floors))}]
+  set sized {}
+  foreach channel $channels {
+    lappend sized [expr {$channel_floor + $scale * ($channel - $channel_floor)}]
+  }
+  set channels $sized
+  set gap [expr {max(0.0, ($room - $needed) / ([llength $channels] - 1))}]
+  puts [format "macros: %s row channels %s um, %.2f um between groups" \
+    $row [join [lmap channel $channels {format %.2f $channel}] { }] $gap]
 
   # Place macros flush with the core edge, upright, pins facing their channel.
   # Positions are whole database units, rounded down, so that the row never grows.
   set x [expr {int(ceil($row_start * $dbu))}]
   set gap [expr {int(floor($gap * $dbu))}]
   foreach group $rows($row) channel $channels {
-    set channel [expr {int(floor($channel * $scale * $dbu))}]
+    set channel [expr {int(floor($channel * $dbu))}]
     set height [[[lindex $group 0] getMaster] getHeight]
     set y [expr {$row eq "north" ? [$core yMax] - $height : [$core yMin]}]
     if {[llength $group] == 1} {
