@@ -661,19 +661,26 @@ upright in two rows, one along the north edge and one along the south edge,
 with a horizontal logic band between them for the west to east traffic. Each
 macro's pin side faces the channel that holds its logic.
 
-- The west band, 30 um wide and the full height, holds the access input
+The two facing macros of a pair share one channel. Its width is first set
+from the pins that open into it, half a vertical track of M3, M5 and M7
+together for each pin, since nets can leave on M5 to M7 over the macros,
+which block only M1 to M4. The rows then take what the west band leaves:
+each channel shrinks towards a floor of 3 um by the same fraction. With the
+48 um band the north row's channels are 3.0 to 5.7 um and the south row's
+3.0 to 3.1 um. A channel under 5 um keeps no cells, because its rows are
+dropped with the 1 um halos. The logic of such a pair sits at the mouth of
+its channel in the logic band, and its pins are reached over the macros.
+
+- The west band, 48 um wide and the full height, holds the access input
   registers as a column at the southern half of the west edge and the issue
   queue over the whole height, with its compare, select and output registers
-  beside the ``pf_`` pins on the northern half. At depth 96 the queue's cells
-  take about 1,770 um\ :sup:`2` of the band's 3,420 um\ :sup:`2`, and about
-  half of them spread into the logic band, whose horizontal tracks the
-  queue's buses then overflow. A 40 um band, which the plan first
-  estimated, holds two thirds of the queue, but the outline that the
-  synthesized area gives leaves it only with the south row's channels at
-  77% of their pin-derived width, where detailed placement failed on an
-  eight-thread run.
+  beside the ``pf_`` pins on the northern half. At depth 96 the queue's
+  registers and gates alone take about 1,770 um\ :sup:`2`, and 78% of them
+  place inside the band. With a 30 um band half of the queue spread into the
+  logic band, and its buses overflowed that band's horizontal tracks.
 - The signature table and the two pattern banks sit next to the west band.
-  The banks face each other across one channel that holds the lookahead loop.
+  The banks face each other across one channel, and the lookahead loop sits
+  at its mouth.
 - The ten weight macros sit in the middle as five facing pairs, three in the
   north row and two in the south row. The five-way sum sits in the logic band
   at their centre.

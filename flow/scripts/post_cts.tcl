@@ -52,6 +52,10 @@ foreach entry $::macro_clocks {
     [[$leaf_buffer getMaster] getName] [$feed getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Legalize the new buffers now, so that the balancing and the repair see where they end up. A
+# buffer beside a pin in a channel without rows moves up to 40 um out of it.
+detailed_placement
+
 # Bring each clock gate's branch to the ungated registers' latency
 source $::env(PROJECT_DIR)/flow/scripts/balance_clock_gates.tcl
 
