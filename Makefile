@@ -41,6 +41,22 @@ route: cts
 gds: route
 	$(ORFS) finish
 
+# Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics, constraints,
+# pin order and macro placement
+VIEWS_DIR = $(CURDIR)/build/handoff/$(VARIANT)
+.PHONY: views
+views:
+	mkdir -p $(VIEWS_DIR)
+	cp constraints/func.sdc $(RESULTS)/7_views.sdc
+	for corner in slow fast; do \
+	  VIEWS_DIR=$(VIEWS_DIR) $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/isere_spp.gds
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/isere_spp.v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/isere_spp.spef
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+
 # Cells and timing of the placed design, into the flow's log folder
 .PHONY: timing-place ir-place
 timing-place:

@@ -71,6 +71,8 @@ export SETUP_SLACK_MARGIN = 0
 
 # Routing: signals on M2 to M7, M8 and M9 for power only
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
+# Up to 50 extra rounds against overflow. The tree's database of run w48 needed 23 of the stock 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -101,3 +101,23 @@ file.
      - not run
      - 39,709
      - 6,409
+   * - `w44 <floorplan-w48.rst>`_
+     - 2d5b572, west band 44 um
+     - placement and setup repair, global route probe
+     - +1.1
+     - 0.0
+     - not run
+     - 493 after 15 extra iterations
+     - not run
+     - 35,014
+     - 5,829
+   * - `w48 <floorplan-w48.rst>`_
+     - 2d5b572, west band 48 um
+     - clock tree, global route converged, stopped in its repair
+     - -7.7
+     - -29.9
+     - -31.1 (macro clock buffers moved after the repair)
+     - 0
+     - not run
+     - 39,303
+     - 6,359
