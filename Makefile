@@ -41,6 +41,18 @@ route: cts
 gds: route
 	$(ORFS) finish
 
+# Timing ECO on the routed database, as a variant of its own, then its final report and GDS
+ECO_VARIANT = $(VARIANT)-eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(ECO_VARIANT)
+.PHONY: eco
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_3_scan.odb $(RESULTS)/scan_chains.json $(ECO_RESULTS)/
+	ECO_RESULTS_DIR=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  FLOW_VARIANT=$(ECO_VARIANT) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	  do-6_report do-gds
+
 # Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics, constraints,
 # pin order and macro placement
 VIEWS_DIR = $(CURDIR)/build/handoff/$(VARIANT)
@@ -66,7 +78,7 @@ ir-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_placed.tcl RUN_LOG_NAME_STEM=3_ir
 
 # Floorplan and scan check on the placed design
-OUTLINE = $(if $(filter strip,$(VARIANT)),strip,base)
+OUTLINE = $(if $(filter strip%,$(VARIANT)),strip,base)
 orfs_var = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 CHECK_ENV = SCAN_ODB=$(RESULTS)/1_3_scan.odb VARIANT=$(OUTLINE) \
 	MIN_ROUTING_LAYER=$(call orfs_var,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call orfs_var,MAX_ROUTING_LAYER)
@@ -82,6 +94,7 @@ check-floorplan:
 
 # Each planted fault must fail its own item of the check
 FLOORPLAN_FAULTS = north_pin:pins:north south_pin_east:pins:sides macro_facing_macro:macros:pins_facing_logic \
+	macro_off_track:macros:pins_on_tracks \
 	cell_in_keepout:macros:keepout plain_flop:scan:flops wire_on_m8:routing:wires \
 	skipped_flop:scan:chains missing_lockup:scan:chains
 test-check-floorplan:

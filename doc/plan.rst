@@ -670,6 +670,9 @@ each channel shrinks towards a floor of 3 um by the same fraction. With the
 3.0 to 3.1 um. A channel under 5 um keeps no cells, because its rows are
 dropped with the 1 um halos. The logic of such a pair sits at the mouth of
 its channel in the logic band, and its pins are reached over the macros.
+Each macro is then moved by less than one track so that its pins, 24 nm
+squares, are centred on an M4 and an M5 track. Off the tracks, the detailed
+router found no way into them.
 
 - The west band, 48 um wide and the full height, holds the access input
   registers as a column at the southern half of the west edge and the issue

@@ -84,12 +84,14 @@ set aspect [expr {$core_width / $core_height}]
 report outline [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
   [format "core %.3f x %.3f um, aspect %.3f" $core_width $core_height $aspect]
 
-# Macros: upright, in a row along the north or south edge, clear of the east reserve
+# Macros: upright, in a row along the north or south edge, clear of the east reserve. A macro may
+# stand up to one M4 pitch off the edge, which puts its pins on the tracks.
+set track_snap [[[[ord::get_db] getTech] findLayer M4] getPitch]
 set bad {}
 foreach inst $macros {
   set box [$inst getBBox]
   set orient [$inst getOrient]
-  if {$orient ni {R0 MY} || ([$box yMin] != [$core yMin] && [$box yMax] != [$core yMax])
+  if {$orient ni {R0 MY} || (abs([$box yMin] - [$core yMin]) > $track_snap && abs([$box yMax] - [$core yMax]) > $track_snap)
       || [$box xMax] > [$core xMax] - $east_reserve * [$core dx] + 0.5
       || [$box xMin] < [$core xMin]} {
     lappend bad "[$inst getName] $orient"
@@ -122,6 +124,25 @@ foreach inst $macros {
 }
 report macros:pins_facing_logic [expr {![llength $bad]}] \
   "every pin edge faces open core or its partner's pins across at least $channel_min um: [join $bad {, }]"
+
+# Macros: every signal pin centred on an M4 track and an M5 track, where the router can reach it
+set tech [[ord::get_db] getTech]
+set m4_tracks [lrange [[$block findTrackGrid [$tech findLayer M4]] getGridY] 0 1]
+set m5_tracks [lrange [[$block findTrackGrid [$tech findLayer M5]] getGridX] 0 1]
+set bad {}
+set pin_count 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    incr pin_count
+    set box [$iterm getBBox]
+    set y_offset [expr {(([$box yMin] + [$box yMax]) / 2 - [lindex $m4_tracks 0]) % ([lindex $m4_tracks 1] - [lindex $m4_tracks 0])}]
+    set x_offset [expr {(([$box xMin] + [$box xMax]) / 2 - [lindex $m5_tracks 0]) % ([lindex $m5_tracks 1] - [lindex $m5_tracks 0])}]
+    if {$x_offset || $y_offset} { lappend bad "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+report macros:pins_on_tracks [expr {$pin_count > 0 && ![llength $bad]}] \
+  "$pin_count macro pins, [llength $bad] off the M4 and M5 tracks: [join [lrange $bad 0 4] {, }]"
 
 # Macros: keep-outs free of standard cells
 set halos {}

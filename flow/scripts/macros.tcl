@@ -29,6 +29,26 @@ proc signal_pins {inst} {
   return $count
 }
 
+# Shift a placed macro by less than one track so that its pins sit on the M4 tracks (y) and the
+# M5 tracks (x). Off-track pins of 24 nm had no access point that the detailed router could reach
+# (DRT-0255). x_direction and y_direction give the sense of the shift, 1 or -1.
+proc snap_pins {inst x_direction y_direction} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set m4 [lrange [[$block findTrackGrid [$tech findLayer M4]] getGridY] 0 1]
+  set m5 [lrange [[$block findTrackGrid [$tech findLayer M5]] getGridX] 0 1]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} break
+  }
+  set box [$iterm getBBox]
+  set x_residual [expr {(([$box xMin] + [$box xMax]) / 2 - [lindex $m5 0]) % ([lindex $m5 1] - [lindex $m5 0])}]
+  set y_residual [expr {(([$box yMin] + [$box yMax]) / 2 - [lindex $m4 0]) % ([lindex $m4 1] - [lindex $m4 0])}]
+  set dx [expr {$x_direction > 0 ? ([lindex $m5 1] - [lindex $m5 0] - $x_residual) % ([lindex $m5 1] - [lindex $m5 0]) : -$x_residual}]
+  set dy [expr {$y_direction > 0 ? ([lindex $m4 1] - [lindex $m4 0] - $y_residual) % ([lindex $m4 1] - [lindex $m4 0]) : -$y_residual}]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+}
+
 proc to_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -124,9 +144,13 @@ foreach row {north south} {
       lassign $place inst orient left
       $inst setOrient $orient
       $inst setLocation $left $y
-      $inst setPlacementStatus FIRM
       set box [$inst getBBox]
       set x [$box xMax]
+
+      # Snap towards the channel, and away from the core edge
+      snap_pins $inst [expr {$orient eq "MY" ? 1 : -1}] [expr {$row eq "north" ? -1 : 1}]
+      $inst setPlacementStatus FIRM
+      set box [$inst getBBox]
       puts [format "macros: %-40s %-2s %8.3f %8.3f to %8.3f %8.3f" [$inst getName] $orient \
         [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
     }

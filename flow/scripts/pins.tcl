@@ -66,8 +66,9 @@ set band_top $core_top
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {[$box yMin] == [$core yMin]} { set band_bottom [expr {max($band_bottom, double([$box yMax]) / $dbu)}] }
-  if {[$box yMax] == [$core yMax]} { set band_top [expr {min($band_top, double([$box yMin]) / $dbu)}] }
+  set south_row [expr {[$box yMax] < ([$core yMin] + [$core yMax]) / 2}]
+  if {$south_row} { set band_bottom [expr {max($band_bottom, double([$box yMax]) / $dbu)}] }
+  if {!$south_row} { set band_top [expr {min($band_top, double([$box yMin]) / $dbu)}] }
 }
 spread [ports ev_valid ev_used ev_addr*] east M4 [expr {$band_bottom + 1}] [expr {$band_top - 1}]
 
@@ -79,7 +80,7 @@ spread $south south M5 [expr {$core_left + 1}] [expr {$core_left + $::env(WEST_B
 # Place clk_core in the south-row channel nearest the middle of the edge
 set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [$core yMin]} {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] < ([$core yMin] + [$core yMax]) / 2} {
     lappend macros [list [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] xMax]) / $dbu}]]
   }
 }

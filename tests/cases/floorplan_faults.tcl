@@ -30,6 +30,13 @@ switch $fault {
     # A south pin in the eastern 15% of the edge
     move_pin s_axi_rdata\[0\] [expr {[$die xMax] * 95 / 100}] 0
   }
+  macro_off_track {
+    # A weight macro 12 nm off the M4 tracks
+    set macro [$block findInst u_perceptron.u_weights_pc.u_bank0.u_macro]
+    lassign [$macro getLocation] x y
+    $macro setPlacementStatus PLACED
+    $macro setLocation $x [expr {$y - 12}]
+  }
   macro_facing_macro {
     # The signature table turned so that its pins face the back of its neighbour
     set macro [$block findInst u_signature_table.u_ram.u_macro]
