@@ -121,3 +121,13 @@ file.
      - not run
      - 39,303
      - 6,359
+   * - `w48c <route-w48c.rst>`_
+     - be74138
+     - detailed route, stopped by DRT-0255 (macro pins off the tracks)
+     - -35.1 (global route)
+     - not read
+     - within its margin but 4.2 ps (global route)
+     - 0
+     - not run
+     - 39,916
+     - 6,425
