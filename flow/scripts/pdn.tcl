@@ -13,9 +13,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Straps over core and macros. With 50 mW in the cells and 37 mW in the macros, these pitches
-# gave the placed design 1.5% of static drop on VDD, against 2.4% with M5 at 5.4 and M7 at 21.6.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# Straps over core and macros. With 50 mW in the cells and 37 mW in the macros, M5 at 2.7 and M7
+# at 10.8 gave the placed design 1.5% of static drop on VDD, against 2.4% with M5 at 5.4 and M7 at
+# 21.6. M5 is at 5.4 here: each M5 strap takes a via stack from every M2 rail, whose M4 pads cut
+# the horizontal tracks, and at 2.7 the global route of the tree's database did not converge in
+# 50 rounds. With every other M5 strap taken out, the same database converged in 17.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
 
