@@ -131,3 +131,13 @@ file.
      - not run
      - 39,916
      - 6,425
+   * - `release-86e438a <release-86e438a.rst>`_
+     - 86e438a, clean checkout
+     - global route, 5 gcells over after 50 extra iterations
+     - -16.3 (tree)
+     - -24.5 (tree)
+     - +9.3 (2,880 hold buffers)
+     - 5
+     - not run
+     - 39,390
+     - 6,365
