@@ -665,16 +665,17 @@ The two facing macros of a pair share one channel. Its width is first set
 from the pins that open into it, half a vertical track of M3, M5 and M7
 together for each pin, since nets can leave on M5 to M7 over the macros,
 which block only M1 to M4. The rows then take what the west band leaves:
-each channel shrinks towards a floor of 3 um by the same fraction. With the
-48 um band the north row's channels are 3.0 to 5.7 um and the south row's
-3.0 to 3.1 um. A channel under 5 um keeps no cells, because its rows are
+each channel shrinks towards a floor of 3.1 um by the same fraction, which
+leaves 3 um once the macros are moved onto the tracks (below). With the
+47.8 um band the north row's channels are 3.1 to 5.7 um and the south
+row's 3.1 um. A channel under 5 um keeps no cells, because its rows are
 dropped with the 1 um halos. The logic of such a pair sits at the mouth of
 its channel in the logic band, and its pins are reached over the macros.
 Each macro is then moved by less than one track so that its pins, 24 nm
 squares, are centred on an M4 and an M5 track. Off the tracks, the detailed
 router found no way into them.
 
-- The west band, 48 um wide and the full height, holds the access input
+- The west band, 47.8 um wide and the full height, holds the access input
   registers as a column at the southern half of the west edge and the issue
   queue over the whole height, with its compare, select and output registers
   beside the ``pf_`` pins on the northern half. At depth 96 the queue's

@@ -92,7 +92,8 @@ foreach layer {M3 M5 M7} {
   set tracks_per_um [expr {$tracks_per_um + 1.0 / [to_um [[$tech findLayer $layer] getPitch]]}]
 }
 set width_per_pin [expr {2.0 / $tracks_per_um}]
-set channel_floor 3.0
+# The floor leaves room for the shift onto the tracks, up to one M5 pitch at each side
+set channel_floor [expr {3.0 + 2 * [to_um [[$tech findLayer M5] getPitch]]}]
 set row_start [expr {$core_left + $::env(WEST_BAND)}]
 set row_end [expr {$core_right - $::env(EAST_RESERVE) * $core_width}]
 
