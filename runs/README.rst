@@ -141,3 +141,13 @@ file.
      - not run
      - 39,390
      - 6,365
+   * - `release-0b9fbfd <release-0b9fbfd.rst>`_
+     - 0b9fbfd, clean checkout
+     - global route with no overflow; detailed route running at this record
+     - -8.5 (tree)
+     - -15.2 (tree)
+     - +9.7 (2,672 hold buffers)
+     - 0
+     - not run
+     - 39,291
+     - 6,351

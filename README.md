@@ -11,9 +11,10 @@ base and a strip outline.
 
 ![Placed base layout: macros in a north and a south row, the issue queue in the west band](doc/images/isere_spp_place.png)
 
-*The placed base layout of run place-d96h (`make image`, drawn by
-`flow/scripts/layout_image.py`): 17 macros in a north and a south row, cells in
-blue, M9 straps in red. West is left.*
+*The placed base layout of run release-0b9fbfd (`make image`, drawn by
+`flow/scripts/layout_image.py`): 17 macros in a north and a south row, the
+issue queue and the access registers in the 47.8 um west band, cells in blue,
+M9 straps in red. West is left.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -24,49 +25,54 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 The design is **not signed off**. The RTL, the reference model and the bench
 are complete at full size, and the RTL is frozen. The flow stitches the scan
-chains, builds and balances the clock tree and repairs timing after it, but
-its global route has not converged yet (runs
-[route-1](runs/route-1.rst), [route-2](runs/route-2.rst) and
-[trialw](runs/trialw.rst)), so there is no routed database, GDS or full
-sign-off run. The checks that need them are listed in
-[signoff/pending](signoff/pending). The cause is the floorplan: with a 30 um
-west band half of the 96-entry issue queue spread into the logic band
-between the macro rows, where its west to east buses need more horizontal
-tracks than M2, M4 and M6 give. A 40 um band cut the worst horizontal
-demand by a fifth and all but met timing after the clock tree, but the
-global route still overflowed, and detailed placement failed in the south
-row's narrowed channels on an eight-thread run, so the flow keeps 30 um.
+chains, builds and balances the clock tree, repairs timing after it and, since
+the floorplan of this page, routes globally with no overflow (run
+[release-0b9fbfd](runs/release-0b9fbfd.rst), a clean checkout). No detailed
+route has finished yet, so there is no GDS and no whole sign-off run. The
+checks that need them are listed in [signoff/pending](signoff/pending).
+
+The floorplan gives the 96-entry issue queue a 47.8 um west band. With the
+first 30 um band half of the queue spread into the logic band between the
+macro rows, whose horizontal tracks its buses then overflowed
+([route-2](runs/route-2.rst)). The wider band is paid for by the macro
+channels, which shrink towards 3.1 um and hold no cells below 5 um
+([floorplan-w48](runs/floorplan-w48.rst)). The macros are moved onto the
+routing tracks, since their off-track pins stopped the first detailed route
+([route-w48c](runs/route-w48c.rst)), and the core's M5 straps stand 5.4 um
+apart, since the via stacks under straps 2.7 um apart left the band's west
+mouth a few tracks short ([release-86e438a](runs/release-86e438a.rst)).
 
 ![Horizontal wire demand of the clock-tree database over its layout](doc/images/isere_spp_demand.png)
 
-*The clock-tree database of run route-2 with its horizontal wire demand
+*The clock-tree database of run w48c with its horizontal wire demand
 (`make demand-image`): orange bins need over 75% of the horizontal tracks of
-M2, M4 and M6, red bins more than all of them. The logic band between the
-macro rows carries the west to east traffic and is over capacity.*
+M2, M4 and M6, red bins would need more than all of them. The busiest bins
+lie at the west mouth of the logic band, where the west band's traffic turns
+east and where the global route's last overflow sat.*
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | after the clock tree and its repair, WNS -17.5 ps, TNS -20.4 ps (slow corner, placement parasitics, the flow's own timing); not routed | b30fdc2, [route-2](runs/route-2.rst) |
-| Clock tree | balanced, port registers near the mean | gated branches within 15 ps of the ungated registers; port registers -8.8 to +5.6 ps from the core mean, -13.7 to +12.4 ps from the ctrl mean (slow corner) | 6398c17, [cts-tree](runs/cts-tree.rst) |
-| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 6 lockup latches; `make scan-sim` passes on the stitched netlist | 6398c17, [cts-tree](runs/cts-tree.rst) |
+| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | after the clock tree and its repair, WNS -8.5 ps, TNS -15.2 ps (slow corner, placement parasitics, the flow's own timing); not routed in detail | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| Clock tree | balanced, port registers near the mean | gated branches within 15 ps of the ungated registers; port registers -15.4 to +7.9 ps from the core mean, -26.1 to +10.9 ps from the ctrl mean (slow corner) | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 4 lockup latches; `make scan-sim` passes on the stitched netlist (1,010 cycles) | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
 | Accesses per cycle | at least 0.5 | 0.5 | 04fee75, bench `+test=workload` |
 | Evaluations per access | at least 2.0 | 2.0 | 04fee75, bench `+test=workload` |
 | Latency, access to first prefetch | at most 12 cycles | 11 cycles | 04fee75, bench `+test=latency` |
-| Cells | about 50,000 placed | 36,122 placed at `QUEUE_DEPTH` 96, the largest accepted depth (34,439 synthesized) | 909b60f, [place-d96h](runs/place-d96h.rst) |
-| Starting utilization | 50% | 50.08% | 909b60f, [place-d96h](runs/place-d96h.rst) |
-| Outline | about 1.5:1, west edge short | 171.1 by 113.9 um core (1.50:1), west edge short | 909b60f, [place-d96h](runs/place-d96h.rst) |
-| SLVT share | at most 32% of cells | 8.0% after the clock tree (40,544 cells) | b30fdc2, [route-2](runs/route-2.rst) |
-| Static IR drop | 2.5% per rail | 1.44% VDD, 1.30% VSS on the placed database, with an assumed 50 mW of cells (estimate) | dc9048a, [place-d96r](runs/place-d96r.rst) |
-| Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl` | 909b60f, [place-d96h](runs/place-d96h.rst) |
-| Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` | 909b60f, [place-d96h](runs/place-d96h.rst) |
-| Hold | no violation at FF | -10.4 ps after the tree's repair, placement parasitics, the flow's own timing; not routed | b30fdc2, [route-2](runs/route-2.rst) |
-| Routing, DRC, LVS | no violation | global route does not converge yet | b30fdc2, [route-2](runs/route-2.rst) |
+| Cells | about 50,000 placed | 34,856 placed at `QUEUE_DEPTH` 96, the largest accepted depth, and 39,291 after the clock tree | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| Starting utilization | 50% | 50.00% | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| Outline | about 1.5:1, west edge short | 170.9 by 113.9 um core (1.50:1), west edge short | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| SLVT share | at most 32% of cells | 8.6% after the clock tree | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| Static IR drop | 2.5% per rail | 1.29% VDD, 1.49% VSS on the placed database, with an assumed 50 mW of cells (estimate, `make ir-place`) | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl`, whose pin items pass on the placed database | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| Hold | no violation at FF | +9.7 ps after the tree's repair, placement parasitics, the flow's own timing | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| Routing, DRC, LVS | no violation | global route with no overflow (551,496 um of wire); detailed route not finished | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
 
 The cell count stays under the specification's estimate of about 50,000 even
-with the issue queue at its largest accepted depth of 96 entries: 36,122
-placed cells, 28% fewer. The first synthesis at the planned depth of 64 gave
-29,233 cells ([place-d64](runs/place-d64.rst)). Nothing was added to close the
-gap, and the clock tree and hold repair will add some cells.
+with the issue queue at its largest accepted depth of 96 entries: 34,856
+placed cells, 30% fewer, and 39,291 once the clock tree and its hold repair
+are in. The first synthesis at the planned depth of 64 gave 29,233 cells
+([place-d64](runs/place-d64.rst)). Nothing was added to close the gap.
 
 ## Verification
 
@@ -82,8 +88,8 @@ netlist; mutants run again in every CI run.
 | Coverage (`--only coverage`) | 100% of lines (698) and branches (330) |
 | Mutants (`--only mutants`) | 29 of 30 caught over all modules, 20 of 20 in control logic |
 | Gate-level runs on the synthesized netlist (`--only gatesim`) | all twelve runs pass from three random starts and from all ones; the final netlist does not exist yet |
-| Scan shift simulation (`make scan-sim`) | passes on the stitched placement netlist, every chain at its length and inversion |
-| Four-state simulation (`make four-state-sim`) | passes on the synthesized netlist: no control output unknown after reset in 766 cycles |
+| Scan shift simulation (`make scan-sim`) | passes on the stitched placement netlist of run release-0b9fbfd, every chain at its length and inversion; not yet run on a final netlist |
+| Four-state simulation (`make four-state-sim`) | passes on the synthesized netlist of run release-0b9fbfd: no control output unknown after reset; not yet run on a final netlist |
 
 The one surviving mutant inverts the clock at the clock gate of one issue-queue
 entry, which then loads half a cycle early with the same data; no zero-delay
@@ -108,18 +114,25 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/isere_spp.toml --only lock,design,bench,mutants,coverage`
 (the twelve bench runs on the RTL, the mutation check and coverage), then the flow
-through placement (`make place`), the floorplan and scan check with its eight
-planted faults, and `signoff run --early` on the placed database. It took 33
-minutes on eight threads from a clean checkout.
+through placement (`make place`), the floorplan and scan check with its nine
+planted faults, and `signoff run --early` on the placed database. It took 26
+minutes on eight threads from a clean checkout of f5a6c2c, beside a flow run
+that held the other cores.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make image` (the layout picture),
+`make demand-image` (the wire demand picture), `make ir-place` (the drop
+estimate of the placed database), `make eco` (a timing ECO on the routed
+database, as the variant `VARIANT-eco`), `make views` (the hand-off views:
+GDS, abstract, a timing model for each corner written in a session of its
+own, netlist, parasitics, constraints, pin order and macro placement),
 `make check-floorplan`, `make scan-sim`, `make four-state-sim` and
 `make signoff`, which runs the flow to GDS, `signoff run` on every check in
 both modes, the final checks (`scripts/check_final.tcl`, the floorplan and
 scan check on the routed database) and both simulations, and fails if any of
 them fails. Build results go to `build/`, which can be a link to a cache
-folder.
+folder. `make eco` and `make views` have not run yet, because no detailed
+route has finished.
 
 ## Layout of the repository
 
