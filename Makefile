@@ -70,9 +70,12 @@ views:
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
 
 # Cells and timing of the placed design, into the flow's log folder
-.PHONY: timing-place ir-place
+.PHONY: timing-place timing-final ir-place
 timing-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing
+
+timing-final:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing_final.tcl RUN_LOG_NAME_STEM=6_timing
 
 ir-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_placed.tcl RUN_LOG_NAME_STEM=3_ir

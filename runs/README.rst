@@ -143,11 +143,21 @@ file.
      - 6,365
    * - `release-0b9fbfd <release-0b9fbfd.rst>`_
      - 0b9fbfd, clean checkout
-     - global route with no overflow; detailed route running at this record
+     - global route with no overflow; its repair at global route crawled (see record)
      - -8.5 (tree)
      - -15.2 (tree)
      - +9.7 (2,672 hold buffers)
      - 0
      - not run
+     - 39,291
+     - 6,351
+   * - `r0b <route-r0b.rst>`_
+     - 0b9fbfd, no repair at global route
+     - detailed route, unfinished at this record (8,772 violations at half of the first pass)
+     - -8.5 (tree)
+     - -15.2 (tree)
+     - +9.7 (tree)
+     - 0
+     - unfinished
      - 39,291
      - 6,351

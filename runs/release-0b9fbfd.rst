@@ -45,6 +45,24 @@ iterations, against 50 without convergence in
     Total          2244766        806820           35.94%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 551496 um
 
+The repair that follows the global route (``repair_design``) then slowed
+to a few hundred nets a minute, against 33 seconds for the whole step in
+w48c. A stack of the running process shows each repeater that it inserts
+asking the global router for the parasitics of the changed nets, and the
+router running its maze search again for them::
+
+    #0  grt::Graph2D::getUsageRedH(int, int) const ()
+    #2  grt::FastRouteCore::mazeRouteMSMD(...)
+    #5  grt::GlobalRouter::updateDirtyRoutes(bool) ()
+    #6  est::EstimateParasitics::ensureWireParasitic(sta::Pin const*, sta::Net const*) ()
+    #7  rsz::Resizer::resizeToTargetSlew(sta::Pin const*) ()
+    #8  rsz::RepairDesign::makeRepeater(...)
+
+It had passed 36,000 of its 40,221 nets 43 minutes after the global route
+ended. Run `r0b <route-r0b.rst>`_ takes this run's tree database through
+the global and detailed route without the repair at global route, so that
+the detailed route is judged in this session.
+
 .. list-table::
    :header-rows: 1
 

@@ -29,6 +29,11 @@ chains, builds and balances the clock tree, repairs timing after it and, since
 the floorplan of this page, routes globally with no overflow (run
 [release-0b9fbfd](runs/release-0b9fbfd.rst), a clean checkout). No detailed
 route has finished yet, so there is no GDS and no whole sign-off run. The
+clean run's repair after the global route slowed to a crawl, because each
+repeater it inserts has the global router route its nets again; run
+[r0b](runs/route-r0b.rst) routes the same database in detail without that
+repair, and reached the detailed router's first pass with every macro pin
+reachable. The
 checks that need them are listed in [signoff/pending](signoff/pending).
 
 The floorplan gives the 96-entry issue queue a 47.8 um west band. With the
@@ -131,8 +136,9 @@ own, netlist, parasitics, constraints, pin order and macro placement),
 both modes, the final checks (`scripts/check_final.tcl`, the floorplan and
 scan check on the routed database) and both simulations, and fails if any of
 them fails. Build results go to `build/`, which can be a link to a cache
-folder. `make eco` and `make views` have not run yet, because no detailed
-route has finished.
+folder. `make eco`, `make views` and `make timing-final` (timing of the
+routed database with the flow's extraction) have not run yet, because no
+detailed route has finished.
 
 ## Layout of the repository
 
