@@ -153,7 +153,7 @@ file.
      - 6,351
    * - `r0b <route-r0b.rst>`_
      - 0b9fbfd, no repair at global route
-     - detailed route, unfinished at this record (8,772 violations at half of the first pass)
+     - detailed route, unfinished at this record (25,078 violations at 80% of the first pass)
      - -8.5 (tree)
      - -15.2 (tree)
      - +9.7 (tree)

@@ -21,8 +21,15 @@ was raised on any macro pin. The first pass::
     elapsed time = 00:10:41, memory = 12636.74 (MB).
     Completing 50% with 8772 violations.
     elapsed time = 00:11:41, memory = 11687.07 (MB).
+    Completing 70% with 16909 violations.
+    elapsed time = 00:27:40, memory = 15191.36 (MB).
+    Completing 80% with 25078 violations.
+    elapsed time = 00:36:47, memory = 17298.65 (MB).
 
-The run had not finished when this record was written; its later figures,
+The second half of the first pass, over the dense west band, took three
+times as long as the first half. The run had not finished when this record
+was written, 45 minutes into the detailed route, so whether the later
+passes clear the violations is not known; its later figures,
 the timing after extraction and the GDS are not known. Setup after the tree
 was -8.5 ps in the flow's own timing, and since this run skips the repair
 at global route, any setup or hold left after extraction is for the ECO
