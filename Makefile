@@ -75,7 +75,7 @@ timing-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing
 
 timing-final:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing_final.tcl RUN_LOG_NAME_STEM=6_timing
+	TIMING_STAGE=final $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=6_timing
 
 ir-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_placed.tcl RUN_LOG_NAME_STEM=3_ir
