@@ -175,19 +175,26 @@ test-check-final:
 	grep -q "^FAIL cells:slvt:" $(CHECK_DIR)/slvt_fault.log
 	@echo "test-check-final: the SLVT fault fails cells:slvt as it should"
 
-# Sign-off: the flow to GDS, the signoff command on every check in both modes, then the project's
-# own checks. Every step runs, and the target fails if any of them failed.
+# Sign-off: the flow to GDS and its timing ECO, the signoff command on every check in both modes
+# for the ECO's design, the project's own checks, then the hand-off views. Every step runs, and the
+# target fails if any of them failed.
+SIGNED = $(ECO_VARIANT)
+SIGNED_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(SIGNED)
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
+	$(MAKE) eco
 	@status=0; \
-	signoff run signoff/isere_spp.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT)/full-$(VARIANT) \
+	signoff run signoff/isere_spp.toml -D variant=$(SIGNED) --out $(SIGNOFF_OUT)/full-$(VARIANT) \
 	  -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-final || status=1; \
-	$(MAKE) test-check-final || status=1; \
-	$(MAKE) scan-sim NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.json || status=1; \
-	$(MAKE) four-state-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) check-final VARIANT=$(SIGNED) || status=1; \
+	$(MAKE) test-check-final VARIANT=$(SIGNED) || status=1; \
+	$(MAKE) scan-sim VARIANT=$(SIGNED) NETLIST=$(SIGNED_RESULTS)/6_final.v \
+	  CHAINS=$(SIGNED_RESULTS)/scan_chains.json || status=1; \
+	$(MAKE) four-state-sim VARIANT=$(SIGNED) NETLIST=$(SIGNED_RESULTS)/6_final.v || status=1; \
 	$(MAKE) test-scan-sim test-four-state-sim || status=1; \
+	$(MAKE) timing-final VARIANT=$(SIGNED) || status=1; \
+	$(MAKE) views VARIANT=$(SIGNED) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: some step failed, see above"; fi; \
 	exit $$status
 

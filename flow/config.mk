@@ -32,9 +32,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan: scan netlist and outline, then macros and pins, then the grid.
-# The west band is 30 um. A 40 um band holds more of the issue queue and relieves the logic band, but
-# the south row's channels then shrink to 77% of their pin-derived width, and detailed placement
-# failed in them on an eight-thread run.
+# The west band is 47.8 um, paid for by the macro channels, which shrink towards a 3.1 um floor
+# (doc/plan.rst, Floorplan).
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/floorplan.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
@@ -73,6 +72,11 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
 # Up to 50 extra rounds against overflow. The tree's database of run w48 needed 23 of the stock 30.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# No timing repair at global route: with global-route parasitics each repeater that repair_design
+# inserts has the router re-route its nets, and on a clean run that repair had not ended after
+# 43 minutes (runs/release-0b9fbfd.rst). The tree's repair holds timing until routing, and the ECO
+# stage (make eco) repairs what extraction of the routed design shows.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

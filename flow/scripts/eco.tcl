@@ -3,7 +3,10 @@
 # Read the routed design with the parasitics extracted from it
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# The kit has one set of extraction rules: the same parasitics serve each corner
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 set_propagated_clock [all_clocks]
 set eco_results $::env(ECO_RESULTS_DIR)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
