@@ -153,7 +153,7 @@ file.
      - 6,351
    * - `r0b <route-r0b.rst>`_
      - 0b9fbfd, no repair at global route
-     - detailed route, unfinished at this record (25,078 violations at 80% of the first pass)
+     - detailed route stopped twice in its first pass (25,078 violations at 80%)
      - -8.5 (tree)
      - -15.2 (tree)
      - +9.7 (tree)
@@ -161,3 +161,13 @@ file.
      - unfinished
      - 39,291
      - 6,351
+   * - `release-314441a <release-314441a.rst>`_
+     - 314441a, clean checkout
+     - global route, 84 to 133 gcells over through 50 extra iterations; stopped
+     - -15.4 (tree)
+     - -92.8 (tree)
+     - +8.6 (2,812 hold buffers)
+     - 93 (iteration 35)
+     - not run
+     - 39,348
+     - not read

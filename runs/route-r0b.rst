@@ -34,3 +34,14 @@ the timing after extraction and the GDS are not known. Setup after the tree
 was -8.5 ps in the flow's own timing, and since this run skips the repair
 at global route, any setup or hold left after extraction is for the ECO
 stage (``make eco``), which has not run yet.
+
+Second attempt
+--------------
+
+The run was started again from its global-route database in a later
+session, at 7 threads beside a clean run (``make do-5_2_route`` with the
+same settings). Its first pass came to the same counts (8,772 at 30%,
+16,909 at 60% and 70%, 25,078 at 80%) after 85 minutes, and was stopped
+there: its floorplan, with the 2.95 um channel, has since been replaced,
+and the clean run of the current floorplan needed its threads. Whether the
+later passes of this floorplan clear the violations is still not known.
