@@ -65,7 +65,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 10
+# Hold margin over the constraints' 8 ps uncertainty. At 10 ps the tree's repair buffered 2,886
+# endpoints, 2,081 of which met hold already, and put 2,283 buffers into the full west band
+# (runs/release-90b3110.rst). The ECO after routing repairs what extraction shows.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Routing: signals on M2 to M7, M8 and M9 for power only

@@ -171,3 +171,13 @@ file.
      - not run
      - 39,348
      - not read
+   * - `release-90b3110 <release-90b3110.rst>`_
+     - 90b3110, release-314441a continued from its tree
+     - detailed route, stopped in its first repair pass (31,042 violations at 40%; 37,588 after the first pass)
+     - -15.4 (tree)
+     - -92.8 (tree)
+     - +8.6 (2,812 hold buffers)
+     - 0
+     - 37,588 (first pass)
+     - 39,348
+     - not read

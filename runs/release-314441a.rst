@@ -60,8 +60,8 @@ end state shows:
 =========================================  ==========  ===========  ============
 Reserve                                    Iterations  Overflow     Wire (um)
 =========================================  ==========  ===========  ============
-M2, M3 20%; M4 15%; M5 15%; M6 10%; M7 15%  12          0            546,426
-M2 15%; M3 20%; M4 15%; M5 15%; M6 10%;     14          0            545,861
+M2, M3 20%; M4 15%; M5 15%; M6 10%; M7 15%  11          0            546,426
+M2 15%; M3 20%; M4 15%; M5 15%; M6 10%;     13          0            545,861
 M7 15%
 =========================================  ==========  ===========  ============
 

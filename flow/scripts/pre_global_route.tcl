@@ -1,21 +1,20 @@
 # Global routing reserve
 
-# Keep a fifth of the tracks of M2 and M3 for the detailed router, where the platform keeps a
-# quarter; these carry the cells' pin access. The horizontal layers above keep less: 15% of M4 and
-# 10% of M6, and M5 and M7 keep 15%.
+# Keep 30% of M2 and 40% of M3 for the detailed router, which needs them for the cells' pin access,
+# and 10% of M4 and M5 and 5% of M6 and M7, which carry no cell pins. This moves wire off the two
+# lowest layers where the west band is full, and onto M5 to M7, which carried 8 to 30% of their
+# tracks.
 #
-# With a quarter everywhere, the placed design kept 126 gcells one or two tracks over at the west
-# end of the logic band after 15 extra iterations (runs/floorplan-w48.rst). With a fifth on M2 to
-# M4 and 15% above, the clean run of 314441a still had 90 to 130 gcells one track over after 50
-# iterations, all horizontal and all at x = 50 to 60 um: the mouth of the logic band, where every
-# wire between the issue queue and the logic band crosses, and the channel beside the signature
-# table's pins (runs/release-314441a.rst). The same tree database converged in 12 iterations with
-# 15% on M4 and 10% on M6, and in 14 with M2 at 15% as well; M2 stays at a fifth.
+# The detailed route of release-90b3110, with 20% on M2 and M3, 15% on M4, M5 and M7 and 10% on
+# M6, left 37,588 violations after its first pass and was far from converging, while the band's
+# guides filled 80 to 95% of M2 and M3 (runs/release-90b3110.rst). On that run's tree database
+# this reserve converged in 17 extra iterations with 14% less wire on M2 and 20% less on M3. A
+# quarter on every layer left 126 gcells over at the west mouth of the logic band
+# (runs/floorplan-w48.rst), and 40% on M2 did not converge in 26.
 #
 # This is set here, not at the floorplan, so that the placer keeps estimating congestion with the
-# quarter.
-set_global_routing_layer_adjustment M2-M3 0.20
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.15
+# platform's quarter.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M5 0.10
+set_global_routing_layer_adjustment M6-M7 0.05
