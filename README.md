@@ -11,7 +11,7 @@ base and a strip outline.
 
 ![Placed base layout: macros in a north and a south row, the issue queue in the west band](doc/images/isere_spp_place.png)
 
-*The placed base layout of run release-0b9fbfd (`make image`, drawn by
+*The placed base layout of run release-8e535b7 (`make image`, drawn by
 `flow/scripts/layout_image.py`): 17 macros in a north and a south row, the
 issue queue and the access registers in the 47.8 um west band, cells in blue,
 M9 straps in red. West is left.*
@@ -25,16 +25,23 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 The design is **not signed off**. The RTL, the reference model and the bench
 are complete at full size, and the RTL is frozen. The flow stitches the scan
-chains, builds and balances the clock tree, repairs timing after it and, since
-the floorplan of this page, routes globally with no overflow (run
-[release-0b9fbfd](runs/release-0b9fbfd.rst), a clean checkout). No detailed
-route has finished yet, so there is no GDS and no whole sign-off run. The
-clean run's repair after the global route slowed to a crawl, because each
-repeater it inserts has the global router route its nets again; run
-[r0b](runs/route-r0b.rst) routes the same database in detail without that
-repair, and reached the detailed router's first pass with every macro pin
-reachable. The
-checks that need them are listed in [signoff/pending](signoff/pending).
+chains, builds and balances the clock tree, repairs timing after it and
+routes globally with no overflow. No detailed route has finished yet, so
+there is no GDS and no whole sign-off run, and the checks that need them
+are listed in [signoff/pending](signoff/pending).
+
+The detailed route is what holds the design back. In the clean run
+[release-90b3110](runs/release-90b3110.rst) it left 37,588 violations after
+its first pass of 50 minutes at 14 threads and was still at 31,042 well
+into its second. After the tree, standard cells fill 65% of the rows' area
+on average and up to 83% in the west band, where the global route's guides
+fill 80 to 95% of M2 and M3 and where 2,283 of the 2,907 hold buffers
+stand. The flow now repairs hold with a 5 ps margin instead of 10, which
+halves the hold buffers (1,326 in run release-8e535b7), and the global
+route keeps 30% of M2 and 40% of M3 for the detailed router and moves that
+wire to M5 to M7. The repair after the global route is left out, because
+each repeater it inserted had the global router route its nets again; the
+ECO stage after routing repairs what extraction shows.
 
 The floorplan gives the 96-entry issue queue a 47.8 um west band. With the
 first 30 um band half of the queue spread into the logic band between the
@@ -57,26 +64,26 @@ east and where the global route's last overflow sat.*
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | after the clock tree and its repair, WNS -8.5 ps, TNS -15.2 ps (slow corner, placement parasitics, the flow's own timing); not routed in detail | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| Clock tree | balanced, port registers near the mean | gated branches within 15 ps of the ungated registers; port registers -15.4 to +7.9 ps from the core mean, -26.1 to +10.9 ps from the ctrl mean (slow corner) | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 4 lockup latches; `make scan-sim` passes on the stitched netlist (1,010 cycles) | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | after the clock tree and its repair, WNS -15.4 ps, TNS -87.6 ps (slow corner, placement parasitics, the flow's own timing); not routed in detail | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
+| Clock tree | balanced, port registers near the mean | port registers -16.3 to +15.0 ps from the core mean and -1.9 to +2.3 ps from the ctrl mean at the slow corner, -7.0 to +19.5 ps from the core mean at the fast corner (placement parasitics) | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
+| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 3 lockup latches; `make scan-sim` passes on the stitched netlist (1,010 cycles) | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
 | Accesses per cycle | at least 0.5 | 0.5 | 04fee75, bench `+test=workload` |
 | Evaluations per access | at least 2.0 | 2.0 | 04fee75, bench `+test=workload` |
 | Latency, access to first prefetch | at most 12 cycles | 11 cycles | 04fee75, bench `+test=latency` |
-| Cells | about 50,000 placed | 34,856 placed at `QUEUE_DEPTH` 96, the largest accepted depth, and 39,291 after the clock tree | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| Starting utilization | 50% | 50.00% | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| Cells | about 50,000 placed | 34,927 placed at `QUEUE_DEPTH` 96, the largest accepted depth, and 37,882 after the clock tree | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
+| Starting utilization | 50% | 50.00% (5,683 um2 of cells, 8,100 um2 of macros, 19,467 um2 of core) | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
 | Outline | about 1.5:1, west edge short | 170.9 by 113.9 um core (1.50:1), west edge short | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
 | SLVT share | at most 32% of cells | 8.6% after the clock tree | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
 | Static IR drop | 2.5% per rail | 1.29% VDD, 1.49% VSS on the placed database, with an assumed 50 mW of cells (estimate, `make ir-place`) | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
 | Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl`, whose pin items pass on the placed database | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
 | Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| Hold | no violation at FF | +9.7 ps after the tree's repair, placement parasitics, the flow's own timing | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| Routing, DRC, LVS | no violation | global route with no overflow (551,496 um of wire); detailed route not finished | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| Hold | no violation at FF | +4.9 ps after the tree's repair (5 ps margin, 1,326 hold buffers), placement parasitics, the flow's own timing | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
+| Routing, DRC, LVS | no violation | global route with no overflow (551,482 um of wire); detailed route not finished | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
 
 The cell count stays under the specification's estimate of about 50,000 even
-with the issue queue at its largest accepted depth of 96 entries: 34,856
-placed cells, 30% fewer, and 39,291 once the clock tree and its hold repair
-are in. The first synthesis at the planned depth of 64 gave 29,233 cells
+with the issue queue at its largest accepted depth of 96 entries: 34,927
+placed cells, 30% fewer, and 37,882 once the clock tree and its hold repair
+are in (release-8e535b7). The first synthesis at the planned depth of 64 gave 29,233 cells
 ([place-d64](runs/place-d64.rst)). Nothing was added to close the gap.
 
 ## Verification
@@ -93,8 +100,8 @@ netlist; mutants run again in every CI run.
 | Coverage (`--only coverage`) | 100% of lines (698) and branches (330) |
 | Mutants (`--only mutants`) | 29 of 30 caught over all modules, 20 of 20 in control logic |
 | Gate-level runs on the synthesized netlist (`--only gatesim`) | all twelve runs pass from three random starts and from all ones; the final netlist does not exist yet |
-| Scan shift simulation (`make scan-sim`) | passes on the stitched placement netlist of run release-0b9fbfd, every chain at its length and inversion; not yet run on a final netlist |
-| Four-state simulation (`make four-state-sim`) | passes on the synthesized netlist of run release-0b9fbfd: no control output unknown after reset; not yet run on a final netlist |
+| Scan shift simulation (`make scan-sim`) | passes on the stitched placement netlist of run release-8e535b7, every chain at its length and inversion; not yet run on a final netlist |
+| Four-state simulation (`make four-state-sim`) | passes on the synthesized netlist of run release-8e535b7: no control output unknown after reset; not yet run on a final netlist |
 
 The one surviving mutant inverts the clock at the clock gate of one issue-queue
 entry, which then loads half a cycle early with the same data; no zero-delay
@@ -132,13 +139,15 @@ database, as the variant `VARIANT-eco`), `make views` (the hand-off views:
 GDS, abstract, a timing model for each corner written in a session of its
 own, netlist, parasitics, constraints, pin order and macro placement),
 `make check-floorplan`, `make scan-sim`, `make four-state-sim` and
-`make signoff`, which runs the flow to GDS, `signoff run` on every check in
-both modes, the final checks (`scripts/check_final.tcl`, the floorplan and
-scan check on the routed database) and both simulations, and fails if any of
-them fails. Build results go to `build/`, which can be a link to a cache
-folder. `make eco`, `make views` and `make timing-final` (timing of the
-routed database with the flow's extraction) have not run yet, because no
-detailed route has finished.
+`make signoff`. The last runs the flow to GDS and the timing ECO, then, on
+the ECO's design (`VARIANT-eco`), `signoff run` on every check in both
+modes, the final checks (`scripts/check_final.tcl`, the floorplan and scan
+check on the routed database), both simulations on the final netlist,
+`make timing-final` (timing of the routed database with the flow's
+extraction) and `make views`, and fails if any step fails. Build results go
+to `build/`, which can be a link to a cache folder. No detailed route has
+finished yet, so `make eco`, `make views`, `make timing-final` and the steps
+of `make signoff` after the GDS have not run.
 
 ## Layout of the repository
 
