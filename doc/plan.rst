@@ -758,6 +758,29 @@ repaired from there. The registers at the ports are leaves of the same
 balanced tree, and the flow reports their spread around the mean at each
 corner.
 
+Hold is repaired after the tree with a margin of 5 ps over the constraints'
+8 ps hold uncertainty. Most endpoints near the margin are scan inputs of
+neighbouring flops in the west band, where every buffer adds to the densest
+rows, and a 10 ps margin doubled the buffers there. What extraction shows
+after routing is left to the ECO stage.
+
+
+Routing
+-------
+
+Signals are routed on M2 to M7, the clock on M4 to M7. The global route
+keeps 30% of M2's tracks and 40% of M3's for the detailed router, since
+these layers carry the cells' pin access, and 10% of M4 and M5 and 5% of M6
+and M7. With the platform's 25% on every layer, the global route overflowed
+at the west mouth of the logic band, through which the queue's wires reach
+the logic, and with 20% on M2 and M3 the detailed route left 37,588
+violations after its first pass (run release-90b3110), while the guides
+filled 80 to 95% of M2 and M3 in the west band. Timing is not repaired after the global route,
+because each repeater inserted there has the global router route its nets
+again, which took longer than the rest of the flow. The routed database is
+extracted and repaired by a timing ECO (``make eco``), whose changed nets
+are routed again in detail.
+
 
 Power grid
 ----------
