@@ -181,3 +181,13 @@ file.
      - 37,588 (first pass)
      - 39,348
      - not read
+   * - `release-8e535b7 <release-8e535b7.rst>`_
+     - 8e535b7, clean checkout
+     - detailed route, first pass (30,498 violations in 33 minutes at 14 threads); stopped
+     - -15.4 (tree)
+     - -87.6 (tree)
+     - +4.9 (1,326 hold buffers)
+     - 0
+     - 30,498 (first pass)
+     - 37,882
+     - not read

@@ -57,3 +57,20 @@ at 40% of its first pass, and the first pass was run again from the same
 global-route database with a violation report (``DETAILED_ROUTE_ARGS =
 -droute_end_iter 1 -verbose 1 -drc_report_iter_step 1``, 14 threads) to
 find where the violations stand.
+
+That first pass ended with 30,498 violations after 33.5 minutes, against
+37,588 after 42 in release-90b3110. By type and layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    706      0    923      0     88      0     30      0
+    EOL                  0    923      0    400      0    630      0    141      0     33      0      5
+    Metal Spacing      252    661      0   1800      0   1673      0    727      0     85      0     14
+    Recheck             19   2681      0   1925      0    671      0    254      0     72      0     18
+    Short                0   2254    108    833     36   1583     75    673     15    228     11     23
+    eolKeepOut           0   4617      0   1421      0   2988      0    708      0    177      0     16
+
+against, in release-90b3110, 14,249 on M2 (now 11,136), 9,845 on M3 (now
+6,380) and 7,895 on M4 (now 7,545). The reserve took a fifth of the
+violations off M2 and a third off M3; M4 and M5, which carry no cell pins,
+kept theirs, so the lower layers are not the only place where the router
+has to work.

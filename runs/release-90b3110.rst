@@ -25,7 +25,7 @@ Detailed route
 --------------
 
 The detailed route reached every pin, but its first pass left 37,588
-violations after 50 minutes at 14 threads, and its first repair pass had
+violations after 42 minutes at 14 threads, and its first repair pass had
 brought them to 31,042 at 40% after another 31 minutes::
 
     Completing 30% with 9278 violations.

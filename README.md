@@ -32,7 +32,7 @@ are listed in [signoff/pending](signoff/pending).
 
 The detailed route is what holds the design back. In the clean run
 [release-90b3110](runs/release-90b3110.rst) it left 37,588 violations after
-its first pass of 50 minutes at 14 threads and was still at 31,042 well
+its first pass of 42 minutes at 14 threads and was still at 31,042 well
 into its second. After the tree, standard cells fill 65% of the rows' area
 on average and up to 83% in the west band, where the global route's guides
 fill 80 to 95% of M2 and M3 and where 2,283 of the 2,907 hold buffers
