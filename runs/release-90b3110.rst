@@ -45,7 +45,10 @@ Diagnosis
 
 The global-route database, read in 10 um bins (cell area, pins, and the
 length of global-route guides per layer against each layer's tracks),
-shows where the router has to work. The west band holds cells at 60 to
+shows where the router has to work. Over the whole core, 41,625 cells
+(taps included) take 6,426 um2 of the rows' 9,833 um2, 65.4%: the 50%
+starting utilization counts the synthesized cells against all the core
+outside the macros, and the rows leave out the channels and halos. The west band holds cells at 60 to
 83% of its area and 1.7 to 2.9 pins per um2, and its M2 and M3 guides
 fill 80 to 95% of the tracks; the logic band's two middle rows (y = 50 to
 70 um) are as full on M2. M5 to M7 carry 8 to 30% of their tracks.

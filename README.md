@@ -39,7 +39,10 @@ fill 80 to 95% of M2 and M3 and where 2,283 of the 2,907 hold buffers
 stand. The flow now repairs hold with a 5 ps margin instead of 10, which
 halves the hold buffers (1,326 in run release-8e535b7), and the global
 route keeps 30% of M2 and 40% of M3 for the detailed router and moves that
-wire to M5 to M7. The repair after the global route is left out, because
+wire to M5 to M7. With both, the first pass of the detailed route left
+30,498 violations in 33 minutes ([release-8e535b7](runs/release-8e535b7.rst)),
+a fifth fewer on M2 and a third fewer on M3, while M4 and M5 kept theirs.
+No repair pass has run to its end. The repair after the global route is left out, because
 each repeater it inserted had the global router route its nets again; the
 ECO stage after routing repairs what extraction shows.
 
