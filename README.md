@@ -130,9 +130,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/isere_spp.toml --only lock,design,bench,mutants,coverage`
 (the twelve bench runs on the RTL, the mutation check and coverage), then the flow
 through placement (`make place`), the floorplan and scan check with its nine
-planted faults, and `signoff run --early` on the placed database. It took 26
-minutes on eight threads from a clean checkout of f5a6c2c, beside a flow run
-that held the other cores.
+planted faults, and `signoff run --early` on the placed database. It took 22
+minutes on eight threads from a clean checkout of c11271e with an empty HOME.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make image` (the layout picture),
