@@ -138,6 +138,13 @@ demand-image:
 	  $(PYTHON_EXE) flow/scripts/layout_image.py $(IMAGE_DIR)/$(VARIANT)_demand.def $(IMAGE_DIR)/$(VARIANT)_demand.png \
 	  $(IMAGE_DIR)/$(VARIANT)_demand.csv
 
+# Detailed-route violations per 10 um bin, from the router's report of an iteration
+# (DETAILED_ROUTE_ARGS with -drc_report_iter_step) or of its end
+DRC_REPORT ?= $(FLOW_WORK)/reports/asap7/isere_spp/$(VARIANT)/5_route_drc.rpt
+.PHONY: drc-map
+drc-map:
+	python3 scripts/drc_map.py $(DRC_REPORT) --layers M2 M3 M4
+
 # Continuous integration: function, then the flow through placement with its checks
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 .PHONY: ci ci-function ci-flow

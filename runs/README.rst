@@ -191,3 +191,13 @@ file.
      - 30,498 (first pass)
      - 37,882
      - not read
+   * - `route-8e535b7 <route-8e535b7.rst>`_
+     - 6b48feb, release-8e535b7 continued from its global route
+     - detailed route, stopped halfway through iteration 3 after 3 h 40 min at 14 threads (30,498, 9,645 and 8,965 violations after iterations 0 to 2)
+     - -15.4 (tree)
+     - -87.6 (tree)
+     - +4.9 (1,326 hold buffers)
+     - 0
+     - 7,292 (iteration 3 at 50%)
+     - 37,882
+     - 6,210

@@ -30,21 +30,24 @@ routes globally with no overflow. No detailed route has finished yet, so
 there is no GDS and no whole sign-off run, and the checks that need them
 are listed in [signoff/pending](signoff/pending).
 
-The detailed route is what holds the design back. In the clean run
-[release-90b3110](runs/release-90b3110.rst) it left 37,588 violations after
-its first pass of 42 minutes at 14 threads and was still at 31,042 well
-into its second. After the tree, standard cells fill 65% of the rows' area
-on average and up to 83% in the west band, where the global route's guides
-fill 80 to 95% of M2 and M3 and where 2,283 of the 2,907 hold buffers
-stand. The flow now repairs hold with a 5 ps margin instead of 10, which
-halves the hold buffers (1,326 in run release-8e535b7), and the global
-route keeps 30% of M2 and 40% of M3 for the detailed router and moves that
-wire to M5 to M7. With both, the first pass of the detailed route left
-30,498 violations in 33 minutes ([release-8e535b7](runs/release-8e535b7.rst)),
-a fifth fewer on M2 and a third fewer on M3, while M4 and M5 kept theirs.
-No repair pass has run to its end. The repair after the global route is left out, because
-each repeater it inserted had the global router route its nets again; the
-ECO stage after routing repairs what extraction shows.
+The detailed route is what holds the design back. After the tree,
+standard cells fill 65% of the rows' area on average and up to 83% in the
+west band. The flow repairs hold with a 5 ps margin, which halved the hold
+buffers to 1,326, and the global route keeps 30% of M2 and 40% of M3 free
+for the detailed router ([release-8e535b7](runs/release-8e535b7.rst)). From
+that run's global route, with no overflow, the detailed route left 30,498
+violations after its first pass, 9,645 after the second and 8,965 after the
+third, each repair pass taking about an hour at 14 threads, and it was
+stopped halfway through the fourth ([route-8e535b7](runs/route-8e535b7.rst)).
+Nearly all that was left stood at the west mouth of the logic band, where
+the west band's traffic turns east between the macro rows (1,000 violations
+in one 10 um bin), and in the west band north of it. There the global
+route's guides fill up to 95% of M4, 86% of M6 and 79% of M2 and M3, and the issue
+queue spills out of the full west band into the mouth. A global route that
+kept tracks free in the mouth did not converge, so the fix has to take
+cells or traffic out of the mouth. The repair after the global route is
+left out, because each repeater it inserted had the global router route
+its nets again; the ECO stage after routing repairs what extraction shows.
 
 The floorplan gives the 96-entry issue queue a 47.8 um west band. With the
 first 30 um band half of the queue spread into the logic band between the
