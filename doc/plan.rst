@@ -691,8 +691,14 @@ router found no way into them.
 - The prefetch and reject banks sit east, near the eviction registers and the
   training queue. No macro stands in the eastern 6% of the width, which the
   strip revision gives up; cells there are placed again in the strip.
-- The AXI slave, the register file and the ``ctrl`` clock gate sit at the
-  south-west end of the logic band, east of the west band, near their pins.
+- The AXI slave and the register file are held east of the macro rows
+  during global placement and then released, so that they leave the west
+  band to the queue. Placed freely, they sat near their pins in the
+  south-west of the west band, the queue spilled into the west mouth of
+  the logic band, and the detailed route stalled there. Their ports then
+  have about 130 um to their registers, which the placement's repair
+  buffers. The strip revision takes that area away, so there they need
+  another place.
 
 Pins
 ~~~~
