@@ -25,11 +25,14 @@ synth:
 floorplan:
 	$(ORFS) floorplan
 
-# Placement ends with the flow's setup repair on the legal placement
+# Placement ends with the flow's setup repair on the legal placement. The flow's clock tree reads
+# 3_place.odb, which it copies from the placement before that repair, so the repaired database
+# takes its place (with its own date, so that the tree is not built again when nothing changed).
 PLACED = $(RESULTS)/3_6_place_repair_timing.odb
 place:
 	$(ORFS) place
 	$(ORFS) place_repair_timing
+	cmp -s $(PLACED) $(RESULTS)/3_place.odb || cp -p $(PLACED) $(RESULTS)/3_place.odb
 
 # Clock tree, routing and GDS from the placement
 cts: place
