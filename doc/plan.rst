@@ -758,7 +758,8 @@ The project's own steps after the tree builder set the latencies:
   ``ctrl`` gate, so buffers come off that chain where a branch is late and go
   in ahead of the gate where it is early.
 
-The port budgets count from the mean clock arrival at the registers, so the
+The tree is built on the placement after its setup repair. The port budgets
+count from the mean clock arrival at the registers, so the
 constraints are read again once the tree is built, and setup and hold are
 repaired from there. The registers at the ports are leaves of the same
 balanced tree, and the flow reports their spread around the mean at each
@@ -781,7 +782,11 @@ and M7. With the platform's 25% on every layer, the global route overflowed
 at the west mouth of the logic band, through which the queue's wires reach
 the logic, and with 20% on M2 and M3 the detailed route left 37,588
 violations after its first pass (run release-90b3110), while the guides
-filled 80 to 95% of M2 and M3 in the west band. Timing is not repaired after the global route,
+filled 80 to 95% of M2 and M3 in the west band. With the reserve above, the
+detailed route of that design still stalled at the same mouth, where the
+issue queue had spilled out of the full west band (run route-8e535b7), so
+the register file is now held out of the west band during global placement
+(see Macros). Timing is not repaired after the global route,
 because each repeater inserted there has the global router route its nets
 again, which took longer than the rest of the flow. The routed database is
 extracted and repaired by a timing ECO (``make eco``), whose changed nets
