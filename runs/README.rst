@@ -201,3 +201,23 @@ file.
      - 7,292 (iteration 3 at 50%)
      - 37,882
      - 6,210
+   * - `place-rf <place-rf.rst>`_
+     - 7d1d6ea with the register-file region, from release-8e535b7's floorplan
+     - placement and setup repair, then a global-route probe (2 extra iterations)
+     - -7.6
+     - -7.6
+     - not run
+     - 0 (probe)
+     - not run
+     - 35,005
+     - 5,820
+   * - `release-1731c6d <release-1731c6d.rst>`_
+     - 1731c6d, clean checkout
+     - detailed route, first pass (27,881 violations in 30 minutes at 14 threads); stopped
+     - -45.5 (tree)
+     - -308.0 (tree)
+     - +3.8 (2,122 hold buffers)
+     - 0
+     - 27,881 (first pass)
+     - 38,764
+     - 6,300

@@ -45,8 +45,19 @@ in one 10 um bin), and in the west band north of it. There the global
 route's guides fill up to 95% of M4, 86% of M6 and 79% of M2 and M3, and the issue
 queue spills out of the full west band into the mouth. A global route that
 kept tracks free in the mouth did not converge, so the fix has to take
-cells or traffic out of the mouth. The repair after the global route is
-left out, because each repeater it inserted had the global router route
+cells or traffic out of the mouth.
+
+The register file and the AXI slave, which sat in the south-west of the
+west band near their pins, are now held east of the macro rows during
+global placement ([place-rf](runs/place-rf.rst)), and the clock tree now
+starts from the placement after its setup repair. In the clean run
+[release-1731c6d](runs/release-1731c6d.rst) the queue keeps to its band,
+the mouth's guides fell by a fifth on M4 and by two fifths on M6, and the
+global route converged after 3 extra iterations instead of 16, with 2%
+less wire. The price is timing and hold buffers: after the tree, setup
+reads -45.5 ps (TNS -308 ps) on macro-read paths, and the queue's scan
+inputs took 2,122 hold buffers. Its detailed route's first pass left 27,881 violations in 30 minutes at 14 threads, against 30,498 in release-8e535b7, with 9,977 on M2 (11,136) and 6,480 on M4 (7,545). The run was stopped there, so whether the repair passes now clear the mouth is not known yet. The repair after the global route
+is left out, because each repeater it inserted had the global router route
 its nets again; the ECO stage after routing repairs what extraction shows.
 
 The floorplan gives the 96-entry issue queue a 47.8 um west band. With the
@@ -70,21 +81,21 @@ east and where the global route's last overflow sat.*
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | after the clock tree and its repair, WNS -15.4 ps, TNS -87.6 ps (slow corner, placement parasitics, the flow's own timing); not routed in detail | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
-| Clock tree | balanced, port registers near the mean | port registers -16.3 to +15.0 ps from the core mean and -1.9 to +2.3 ps from the ctrl mean at the slow corner, -7.0 to +19.5 ps from the core mean at the fast corner (placement parasitics) | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
-| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 3 lockup latches; `make scan-sim` passes on the stitched netlist (1,010 cycles) | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
+| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | after the clock tree and its repair, WNS -45.5 ps, TNS -308.0 ps (slow corner, placement parasitics, the flow's own timing); not routed in detail | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
+| Clock tree | balanced, port registers near the mean | port registers -8.2 to +20.3 ps from the core mean and -1.6 to +1.8 ps from the ctrl mean at the slow corner, -5.2 to +19.9 ps from the core mean at the fast corner (placement parasitics) | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
+| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 1 lockup latch; `make scan-sim` passes on the stitched netlist (1,010 cycles) | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
 | Accesses per cycle | at least 0.5 | 0.5 | 04fee75, bench `+test=workload` |
 | Evaluations per access | at least 2.0 | 2.0 | 04fee75, bench `+test=workload` |
 | Latency, access to first prefetch | at most 12 cycles | 11 cycles | 04fee75, bench `+test=latency` |
-| Cells | about 50,000 placed | 34,927 placed at `QUEUE_DEPTH` 96, the largest accepted depth, and 37,882 after the clock tree | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
-| Starting utilization | 50% | 50.00% (5,683 um2 of cells, 8,100 um2 of macros, 19,467 um2 of core) | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
+| Cells | about 50,000 placed | 35,005 placed at `QUEUE_DEPTH` 96, the largest accepted depth, and 38,764 after the clock tree | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
+| Starting utilization | 50% | 50.00% (5,683 um2 of cells, 8,100 um2 of macros, 19,467 um2 of core) | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
 | Outline | about 1.5:1, west edge short | 170.9 by 113.9 um core (1.50:1), west edge short | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| SLVT share | at most 32% of cells | 8.6% after the clock tree | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
+| SLVT share | at most 32% of cells | 8.8% after the clock tree | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
 | Static IR drop | 2.5% per rail | 1.29% VDD, 1.49% VSS on the placed database, with an assumed 50 mW of cells (estimate, `make ir-place`) | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
 | Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl`, whose pin items pass on the placed database | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
 | Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| Hold | no violation at FF | +4.9 ps after the tree's repair (5 ps margin, 1,326 hold buffers), placement parasitics, the flow's own timing | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
-| Routing, DRC, LVS | no violation | global route with no overflow (551,482 um of wire); detailed route not finished | 8e535b7, [release-8e535b7](runs/release-8e535b7.rst) |
+| Hold | no violation at FF | +3.8 ps after the tree's repair (5 ps margin, 2,122 hold buffers), placement parasitics, the flow's own timing | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
+| Routing, DRC, LVS | no violation | global route with no overflow (539,230 um of wire); detailed route stopped after its first pass (27,881 violations) | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
 
 The cell count stays under the specification's estimate of about 50,000 even
 with the issue queue at its largest accepted depth of 96 entries: 34,927
@@ -106,8 +117,8 @@ netlist; mutants run again in every CI run.
 | Coverage (`--only coverage`) | 100% of lines (698) and branches (330) |
 | Mutants (`--only mutants`) | 29 of 30 caught over all modules, 20 of 20 in control logic |
 | Gate-level runs on the synthesized netlist (`--only gatesim`) | all twelve runs pass from three random starts and from all ones; the final netlist does not exist yet |
-| Scan shift simulation (`make scan-sim`) | passes on the stitched placement netlist of run release-8e535b7, every chain at its length and inversion; not yet run on a final netlist |
-| Four-state simulation (`make four-state-sim`) | passes on the synthesized netlist of run release-8e535b7: no control output unknown after reset; not yet run on a final netlist |
+| Scan shift simulation (`make scan-sim`) | passes on the stitched placement netlist of run release-1731c6d, every chain at its length and inversion; not yet run on a final netlist |
+| Four-state simulation (`make four-state-sim`) | passes on the synthesized netlist of run release-1731c6d: no control output unknown after reset; not yet run on a final netlist |
 
 The one surviving mutant inverts the clock at the clock gate of one issue-queue
 entry, which then loads half a cycle early with the same data; no zero-delay
