@@ -202,7 +202,7 @@ file.
      - 37,882
      - 6,210
    * - `place-rf <place-rf.rst>`_
-     - 7d1d6ea with the register-file region, from release-8e535b7's floorplan
+     - 6b48feb with the register-file region, from release-8e535b7's floorplan
      - placement and setup repair, then a global-route probe (2 extra iterations)
      - -7.6
      - -7.6

@@ -7,7 +7,7 @@ west band, and the south-west of that band held the register file, its
 counters and the AXI slave (about 640 flops) near the AXI pins. This run
 tests taking the register file out of the west band.
 
-Setup: a copy of the checkout at 7d1d6ea with the floorplan database of
+Setup: a copy of the checkout at 6b48feb with the floorplan database of
 release-8e535b7 (the same synthesis and floorplan), then the placement
 steps with a region for the 645 cells named ``u_axi_regs.*`` east of the
 macro rows (x from 161.7 um to the core's east edge, full height),

@@ -10,9 +10,9 @@ changes only documents) with a violation report after every iteration::
 
 It answers the question that release-8e535b7 left open: whether the repair
 passes clear what the first pass leaves, and where they fail. The host gave
-the run less than before (19% of the processor time was stolen, by
-``top``), so the same first pass took 48 minutes instead of 33.5, with the
-same 30,498 violations.
+the run less than before (``top`` showed 19% of the processor time taken
+by the host), so the same first pass took 48 minutes instead of 33.5, with
+the same 30,498 violations.
 
 Iterations
 ----------
