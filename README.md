@@ -144,8 +144,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/isere_spp.toml --only lock,design,bench,mutants,coverage`
 (the twelve bench runs on the RTL, the mutation check and coverage), then the flow
 through placement (`make place`), the floorplan and scan check with its nine
-planted faults, and `signoff run --early` on the placed database. It took 22
-minutes on eight threads from a clean checkout of c11271e with an empty HOME.
+planted faults, and `signoff run --early` on the placed database. It took 21
+minutes on eight threads from a clean checkout of ba956c7 with an empty HOME.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make image` (the layout picture),
@@ -161,7 +161,8 @@ modes, the final checks (`scripts/check_final.tcl`, the floorplan and scan
 check on the routed database), both simulations on the final netlist,
 `make timing-final` (timing of the routed database with the flow's
 extraction) and `make views`, and fails if any step fails. Build results go
-to `build/`, which can be a link to a cache folder. No detailed route has
+to `build/`, which can be a link to a cache folder. `make drc-map` draws the
+detailed router's violations per 10 um bin from its report. No detailed route has
 finished yet, so `make eco`, `make views`, `make timing-final` and the steps
 of `make signoff` after the GDS have not run.
 
