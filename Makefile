@@ -38,6 +38,10 @@ place:
 cts: place
 	$(ORFS) cts
 
+# Detailed-route iterations, the flow's 64 unless given. The router stops there with what violations
+# remain, and the ECO's route takes the same limit.
+ROUTE_ITERATIONS ?= 64
+export ROUTE_ITERATIONS
 route: cts
 	$(ORFS) route
 

@@ -66,7 +66,7 @@ foreach net [dict values $changed] {
 }
 puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)
