@@ -786,7 +786,27 @@ filled 80 to 95% of M2 and M3 in the west band. With the reserve above, the
 detailed route of that design still stalled at the same mouth, where the
 issue queue had spilled out of the full west band (run route-8e535b7), so
 the register file is now held out of the west band during global placement
-(see Macros). Timing is not repaired after the global route,
+(see Macros).
+
+With the register file out, the mouth cleared, but the band's own wiring
+now fills M2 to M5 inside it. Its cells take 62 to 80% of its rows after the
+tree, and after two passes the detailed route left 7,679 of its 8,882
+violations inside the band, 1,228 of them on the roots of the entry clock
+gates, which the tree builder gives double width and spacing (run
+release-1731c6d). The detailed route does not converge yet, so the number
+of its passes is a make variable (``ROUTE_ITERATIONS``, 64 unless given),
+and the first pass to GDS ends it after one pass.
+
+The design as a whole is dense in its rows: after the tree the cells take
+65% of the row area (macros, halos and channels have no rows), 72% in the
+west band, 67% in the logic band and 26% in the eastern reserve. So the
+queue cannot simply be spread into the logic band. The first change, to be
+judged at global route, takes the non-default rule off the 96 entry-gate
+roots, each of which drives the registers of one entry within a few
+micrometres. On the tree database of release-1731c6d this lowered the
+global route's demand by 2% and its extra rounds from 5 to 1.
+
+Timing is not repaired after the global route,
 because each repeater inserted there has the global router route its nets
 again, which took longer than the rest of the flow. The routed database is
 extracted and repaired by a timing ECO (``make eco``), whose changed nets
