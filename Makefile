@@ -38,9 +38,8 @@ place:
 cts: place
 	$(ORFS) cts
 
-# Detailed-route iterations, the flow's 64 unless given. The router stops there with what violations
-# remain, and the ECO's route takes the same limit.
-ROUTE_ITERATIONS ?= 64
+# Detailed-route passes, the flow's own limit unless given. The router stops there with what
+# violations remain, and the ECO's route takes the same limit.
 export ROUTE_ITERATIONS
 route: cts
 	$(ORFS) route

@@ -84,8 +84,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-ROUTE_ITERATIONS ?= 64
-export DETAILED_ROUTE_END_ITERATION = $(ROUTE_ITERATIONS)
+# The router takes the index of its last pass, which counts from 0
+ifneq ($(ROUTE_ITERATIONS),)
+export DETAILED_ROUTE_END_ITERATION = $(shell expr $(ROUTE_ITERATIONS) - 1)
+endif
 
 # Final report and GDS. The fakeram macros have no layout in the kit, so the merge leaves them empty.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/pre_final_report.tcl

@@ -66,7 +66,8 @@ foreach net [dict values $changed] {
 }
 puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set last_pass [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter $last_pass -verbose 1
 
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)
