@@ -115,10 +115,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       while {$offset < -$tolerance} {
         set before [slow_latency $clock_pin]
         set net [[$gate findITerm CLK] getNet]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${gate_name}_balance_$serial]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${gate_name}_balance_buffer_$serial]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set new_net [odb::dbNet_create $block ${gate_name}_balance_$serial]
+        # A net named like the buffer makes the written netlist illegal Verilog
+        set new_net [odb::dbNet_create $block ${gate_name}_balance_net_$serial]
         $new_net setSigType CLOCK
         [$gate findITerm CLK] disconnect
         [$buffer findITerm A] connect $net
