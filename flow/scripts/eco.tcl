@@ -30,8 +30,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Repair setup and then hold, with the flow's margins
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+# Repair slew and capacitance, then setup and then hold, with the flow's margins. Buffer removal is
+# skipped: on the routed database of release-8d926b4 its slew estimate crashed the tool (signal 11 in
+# UnbufferMove), and a removed buffer would have its nets routed again anyway.
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalize only new and resized cells: hold the others in place
