@@ -151,6 +151,12 @@ DRC_REPORT ?= $(FLOW_WORK)/reports/asap7/isere_spp/$(VARIANT)/5_route_drc.rpt
 drc-map:
 	python3 scripts/drc_map.py $(DRC_REPORT) --layers M2 M3 M4
 
+# Worst setup and hold path of each mode and corner, from a signoff run's timing reports
+SIGNOFF_TIMING ?= $(CURDIR)/build/signoff/full-$(VARIANT)/timing
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_TIMING)
+
 # Continuous integration: function, then the flow through placement with its checks
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 .PHONY: ci ci-function ci-flow

@@ -5,8 +5,11 @@ Each row is a flow run that decided something. Timing is setup at the slow
 corner with estimated placement parasitics, 30 ps uncertainty and 5%
 derates, from OpenSTA on the saved database: with ideal clocks up to
 placement, and with the clock tree after it. Cells are standard cells
-without taps, endcaps and macros. A record of each run stands beside this
-file.
+without taps, endcaps and macros. For a routed run the timing is from the
+flow's extraction, and the signoff figures are named. A record of each run
+stands beside this file. ``signoff.csv`` holds the figures of the last
+``signoff run --record`` (release-8d926b4, before its ECO) and is written
+by that command.
 
 .. list-table::
    :header-rows: 1
@@ -213,11 +216,21 @@ file.
      - 5,820
    * - `release-1731c6d <release-1731c6d.rst>`_
      - 1731c6d, clean checkout
-     - detailed route, first pass (27,881 violations in 30 minutes at 14 threads); stopped
+     - detailed route, second pass, resumed in the same checkout (27,881 and 8,882 violations after passes 1 and 2, 7,679 of these in the west band); stopped in the third
      - -45.5 (tree)
      - -308.0 (tree)
      - +3.8 (2,122 hold buffers)
      - 0
-     - 27,881 (first pass)
+     - 8,882 (second pass)
+     - 38,764
+     - 6,300
+   * - `release-8d926b4 <release-8d926b4.rst>`_
+     - 8d926b4, clean checkout, resumed at the detailed route at 35e5253
+     - GDS after one detailed pass; ``signoff run`` on every check before the ECO; ECO crashed, fixed in d67aa2b
+     - -66.9 (routed, SS, core); -335 on scan_in[7]
+     - -2,255 (routed, flow)
+     - -8.7 (routed, FF); -68 in shift
+     - 0
+     - 27,881 (one pass), 979 shorts
      - 38,764
      - 6,300

@@ -1,0 +1,16 @@
+name,figure,value
+isere_spp-base,bench_accesses_per_cycle,0.5
+isere_spp-base,bench_evaluations_per_access,2
+isere_spp-base,bench_window_end_ns,4812.2
+isere_spp-base,bench_window_start_ns,2070.7
+isere_spp-base,cell_area_um2,6300.38
+isere_spp-base,core_area_um2,19467.3
+isere_spp-base,die_area_um2,20087.2
+isere_spp-base,excepted_endpoints,0
+isere_spp-base,exceptions,2
+isere_spp-base,hold_slack_ns,-0.067935
+isere_spp-base,period_ns,0.909
+isere_spp-base,setup_slack_ns,-0.335445
+isere_spp-base,synth_cells,34423
+isere_spp-base,timed_endpoints,32354
+isere_spp-base,wire_length_um,462335

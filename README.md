@@ -11,7 +11,7 @@ base and a strip outline.
 
 ![Placed base layout: macros in a north and a south row, the issue queue in the west band](doc/images/isere_spp_place.png)
 
-*The placed base layout of run release-8e535b7 (`make image`, drawn by
+*The placed base layout of run release-8d926b4 (`make image`, drawn by
 `flow/scripts/layout_image.py`): 17 macros in a north and a south row, the
 issue queue and the access registers in the 47.8 um west band, cells in blue,
 M9 straps in red. West is left.*
@@ -25,40 +25,37 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 The design is **not signed off**. The RTL, the reference model and the bench
 are complete at full size, and the RTL is frozen. The flow stitches the scan
-chains, builds and balances the clock tree, repairs timing after it and
-routes globally with no overflow. No detailed route has finished yet, so
-there is no GDS and no whole sign-off run, and the checks that need them
-are listed in [signoff/pending](signoff/pending).
+chains, builds and balances the clock tree, repairs timing after it, routes
+globally with no overflow and writes a GDS, but its detailed route does not
+converge, so the GDS still holds routing violations. Every open item is listed
+in [signoff/pending](signoff/pending).
 
-The detailed route is what holds the design back. After the tree,
-standard cells fill 65% of the rows' area on average and up to 83% in the
-west band. The flow repairs hold with a 5 ps margin, which halved the hold
-buffers to 1,326, and the global route keeps 30% of M2 and 40% of M3 free
-for the detailed router ([release-8e535b7](runs/release-8e535b7.rst)). From
-that run's global route, with no overflow, the detailed route left 30,498
-violations after its first pass, 9,645 after the second and 8,965 after the
-third, each repair pass taking about an hour at 14 threads, and it was
-stopped halfway through the fourth ([route-8e535b7](runs/route-8e535b7.rst)).
-Nearly all that was left stood at the west mouth of the logic band, where
-the west band's traffic turns east between the macro rows (1,000 violations
-in one 10 um bin), and in the west band north of it. There the global
-route's guides fill up to 95% of M4, 86% of M6 and 79% of M2 and M3, and the issue
-queue spills out of the full west band into the mouth. A global route that
-kept tracks free in the mouth did not converge, so the fix has to take
-cells or traffic out of the mouth.
+The first pass to GDS is run [release-8d926b4](runs/release-8d926b4.rst). It
+ended the detailed route after one pass (`ROUTE_ITERATIONS=1`, 27,881
+violations) and ran `signoff run` on every check in both modes on the design
+before its ECO. Placement, macros, grid, antenna, corners, sdc, constrained
+and exceptions pass on the routed design, as do the function checks. The
+checks that read the final netlist stopped on 26 clock-gate balancing buffers
+named like their nets, which commit 2be2083 fixes. Routing, DRC and LVS
+fail on the unfinished route (979 shorts). Setup misses by 66.9 ps on core
+paths at SS, and by 335 ps on `scan_in[7]`, whose chain now begins in the
+register file in the east. The ECO crashed in the tool's buffer removal; with
+that move left out (d67aa2b) its repair reaches +0.2 ps setup and +5.0 ps
+hold on the flow's parasitics, and it has not been routed and extracted yet.
+So `make signoff` has not yet run whole from one clean checkout.
 
-The register file and the AXI slave, which sat in the south-west of the
-west band near their pins, are now held east of the macro rows during
-global placement ([place-rf](runs/place-rf.rst)), and the clock tree now
-starts from the placement after its setup repair. In the clean run
-[release-1731c6d](runs/release-1731c6d.rst) the queue keeps to its band,
-the mouth's guides fell by a fifth on M4 and by two fifths on M6, and the
-global route converged after 3 extra iterations instead of 16, with 2%
-less wire. The price is timing and hold buffers: after the tree, setup
-reads -45.5 ps (TNS -308 ps) on macro-read paths, and the queue's scan
-inputs took 2,122 hold buffers. Its detailed route's first pass left 27,881 violations in 30 minutes at 14 threads, against 30,498 in release-8e535b7, with 9,977 on M2 (11,136) and 6,480 on M4 (7,545). The run was stopped there, so whether the repair passes now clear the mouth is not known yet. The repair after the global route
-is left out, because each repeater it inserted had the global router route
-its nets again; the ECO stage after routing repairs what extraction shows.
+The detailed route is what holds the design back. After the tree the cells
+take 65% of the row area, 72% in the west band that holds the 96-entry issue
+queue. With the register file held east of the macro rows in global
+placement ([place-rf](runs/place-rf.rst)) the west mouth of the logic band
+cleared, but after two passes 7,679 of 8,882 violations still lay inside
+the west band, 1,228 of them on the roots of the entry clock gates, which
+the tree builder gives double width and spacing
+([release-1731c6d](runs/release-1731c6d.rst)). Each repair pass takes about
+an hour at 14 threads, and the count fell by only 7% a pass in the earlier
+[route-8e535b7](runs/route-8e535b7.rst). The next change takes that rule off
+the entry gates' roots, which lowered the global route's demand by 2%, and
+the band still needs more tracks than that.
 
 The floorplan gives the 96-entry issue queue a 47.8 um west band. With the
 first 30 um band half of the queue spread into the logic band between the
@@ -81,21 +78,21 @@ east and where the global route's last overflow sat.*
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | after the clock tree and its repair, WNS -45.5 ps, TNS -308.0 ps (slow corner, placement parasitics, the flow's own timing); not routed in detail | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
+| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | routed after one detailed pass, before the ECO: signoff reads -335 ps (func, SS, `scan_in[7]` into the register file), core paths -66.9 ps; the ECO's repair reaches +0.2 ps on the flow's parasitics, not yet routed | 8d926b4, [release-8d926b4](runs/release-8d926b4.rst) |
 | Clock tree | balanced, port registers near the mean | port registers -8.2 to +20.3 ps from the core mean and -1.6 to +1.8 ps from the ctrl mean at the slow corner, -5.2 to +19.9 ps from the core mean at the fast corner (placement parasitics) | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
-| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 1 lockup latch; `make scan-sim` passes on the stitched netlist (1,010 cycles) | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
+| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 1 lockup latch, on the routed database (`make check-final`); `make scan-sim` passes on the stitched netlist of release-1731c6d (1,010 cycles) | 8d926b4, [release-8d926b4](runs/release-8d926b4.rst) |
 | Accesses per cycle | at least 0.5 | 0.5 | 04fee75, bench `+test=workload` |
 | Evaluations per access | at least 2.0 | 2.0 | 04fee75, bench `+test=workload` |
 | Latency, access to first prefetch | at most 12 cycles | 11 cycles | 04fee75, bench `+test=latency` |
 | Cells | about 50,000 placed | 35,005 placed at `QUEUE_DEPTH` 96, the largest accepted depth, and 38,764 after the clock tree | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
 | Starting utilization | 50% | 50.00% (5,683 um2 of cells, 8,100 um2 of macros, 19,467 um2 of core) | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
 | Outline | about 1.5:1, west edge short | 170.9 by 113.9 um core (1.50:1), west edge short | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| SLVT share | at most 32% of cells | 8.8% after the clock tree | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
+| SLVT share | at most 32% of cells | 8.8% of 38,764 cells on the routed database (`make check-final`) | 8d926b4, [release-8d926b4](runs/release-8d926b4.rst) |
 | Static IR drop | 2.5% per rail | 1.29% VDD, 1.49% VSS on the placed database, with an assumed 50 mW of cells (estimate, `make ir-place`) | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
 | Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl`, whose pin items pass on the placed database | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
 | Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| Hold | no violation at FF | +3.8 ps after the tree's repair (5 ps margin, 2,122 hold buffers), placement parasitics, the flow's own timing | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
-| Routing, DRC, LVS | no violation | global route with no overflow (539,230 um of wire); detailed route stopped after its first pass (27,881 violations) | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
+| Hold | no violation at FF | routed, before the ECO: signoff reads -8.7 ps (func, FF) and -68 ps (shift, SS, AXI inputs into the register file); the ECO's repair reaches +5.0 ps on the flow's parasitics | 8d926b4, [release-8d926b4](runs/release-8d926b4.rst) |
+| Routing, DRC, LVS | no violation | global route with no overflow; detailed route ended after one pass with 27,881 violations (8,882 after two in release-1731c6d), 462,334 um of wire; LVS 979 shorts | 8d926b4, [release-8d926b4](runs/release-8d926b4.rst) |
 
 The cell count stays under the specification's estimate of about 50,000 even
 with the issue queue at its largest accepted depth of 96 entries: 34,927
@@ -116,9 +113,9 @@ netlist; mutants run again in every CI run.
 | `signoff --only lock,design,bench` | pass, twelve runs |
 | Coverage (`--only coverage`) | 100% of lines (698) and branches (330) |
 | Mutants (`--only mutants`) | 29 of 30 caught over all modules, 20 of 20 in control logic |
-| Gate-level runs on the synthesized netlist (`--only gatesim`) | all twelve runs pass from three random starts and from all ones; the final netlist does not exist yet |
-| Scan shift simulation (`make scan-sim`) | passes on the stitched placement netlist of run release-1731c6d, every chain at its length and inversion; not yet run on a final netlist |
-| Four-state simulation (`make four-state-sim`) | passes on the synthesized netlist of run release-1731c6d: no control output unknown after reset; not yet run on a final netlist |
+| Gate-level runs (`--only gatesim`) | all twelve runs pass on the synthesized netlist from three random starts and from all ones; the final netlist of release-8d926b4 does not build (26 buffers named like their nets, fixed in 2be2083, not yet rerun) |
+| Scan shift simulation (`make scan-sim`) | passes on the stitched placement netlist of run release-1731c6d, every chain at its length and inversion; the final netlist of release-8d926b4 does not compile (same 26 names) |
+| Four-state simulation (`make four-state-sim`) | passes on the synthesized netlist of run release-1731c6d: no control output unknown after reset; the final netlist of release-8d926b4 does not compile (same 26 names) |
 
 The one surviving mutant inverts the clock at the clock gate of one issue-queue
 entry, which then loads half a cycle early with the same data; no zero-delay
@@ -162,9 +159,13 @@ check on the routed database), both simulations on the final netlist,
 `make timing-final` (timing of the routed database with the flow's
 extraction) and `make views`, and fails if any step fails. Build results go
 to `build/`, which can be a link to a cache folder. `make drc-map` draws the
-detailed router's violations per 10 um bin from its report. No detailed route has
-finished yet, so `make eco`, `make views`, `make timing-final` and the steps
-of `make signoff` after the GDS have not run.
+detailed router's violations per 10 um bin from its report, and
+`make worst-paths` lists the worst setup and hold path of each mode and
+corner from a signoff run's timing reports. `ROUTE_ITERATIONS=N` ends the
+detailed route after N passes, in the flow and in the ECO; unset, the flow's
+own limit holds. `make timing-final`, `make check-final` and `signoff run`
+have run on a routed design (release-8d926b4), `make eco` only up to its
+detailed route, and `make views` not yet.
 
 ## Layout of the repository
 
