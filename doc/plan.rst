@@ -795,7 +795,7 @@ violations inside the band, 1,228 of them on the roots of the entry clock
 gates, which the tree builder gives double width and spacing (run
 release-1731c6d). The detailed route does not converge yet, so the number
 of its passes is a make variable (``ROUTE_ITERATIONS``, 64 unless given),
-and the first pass to GDS ends it after one pass.
+and the first pass to GDS ended it after one pass (run release-8d926b4).
 
 The design as a whole is dense in its rows: after the tree the cells take
 65% of the row area (macros, halos and channels have no rows), 72% in the
@@ -810,7 +810,9 @@ Timing is not repaired after the global route,
 because each repeater inserted there has the global router route its nets
 again, which took longer than the rest of the flow. The routed database is
 extracted and repaired by a timing ECO (``make eco``), whose changed nets
-are routed again in detail.
+are routed again in detail. The ECO repairs slew and capacitance first, then
+setup without removing buffers, since the tool's buffer removal crashed on
+the routed database, and then hold.
 
 
 Power grid
