@@ -136,7 +136,7 @@ The naming fix was tried on the same placement: its database was copied
 into a clean clone of 2be2083, and the clock tree was built again there at 6
 threads. The tree's netlist names the 26 buffers ``u_icg_balance_buffer_0``
 and their nets ``u_icg_balance_net_0``, with no net and cell of one name
-among its 38,838 nets and 41,059 cells. ``make scan-sim`` (8 chains of 945
+among its 38,838 wires and 41,059 instances. ``make scan-sim`` (8 chains of 945
 and 946 flops, 1 lockup latch, 1,010 cycles) and ``make four-state-sim``
 pass on it.
 
