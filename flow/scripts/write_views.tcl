@@ -17,7 +17,7 @@ write_timing_model -scene $corner $views/isere_spp_$corner.lib
 puts "write_views: $views/isere_spp_$corner.lib"
 
 # Write the abstract, the pin order and the macro placement once, with the slow corner
-if {$corner ne "slow"} { return }
+if {$corner ne "slow"} { exit }
 write_abstract_lef -bloat_occupied_layers $views/isere_spp.lef
 puts "write_views: $views/isere_spp.lef"
 
