@@ -111,8 +111,17 @@ database (``make timing-final``: core -66.9 ps setup at the slow corner and
 ``make check-final VARIANT=base`` passes: 38,764 cells, SLVT 8.8%, every
 floorplan, pin, routing-layer and scan item of the placed check holds on the
 routed database (8 chains of 945 and 946 flops, 1 lockup latch).
-``make scan-sim`` and ``make four-state-sim`` on the final netlist stop at
-compilation on the same 26 names.
+``make test-check-final`` sees its planted fault (30,299 cells swapped to
+SLVT) fail the SLVT item. ``make scan-sim`` and ``make four-state-sim`` on
+the final netlist stop at compilation on the same 26 names.
+
+``make views VARIANT=base`` wrote the slow corner's timing model, the
+abstract, the pin order and the macro placement, and then stopped after the
+fast corner's model on a ``return`` outside a procedure. With f7c59c9 it
+writes every view: GDS, LEF, netlist, SPEF, both SDCs and a Liberty model a
+corner, each corner in a session of its own (``pf_valid``'s clock-to-output
+from 410 ps at the slow corner and 232 ps at the fast one, smallest load).
+The views carry this design's routing violations and naming fault.
 
 ECO
 ---
@@ -154,6 +163,8 @@ Fixes from this run
      - 2be2083
    * - the ECO's setup repair crashed in buffer removal; slew not repaired
      - d67aa2b
+   * - ``make views`` stopped after the fast corner's model
+     - f7c59c9
 
 Open
 ----
