@@ -163,9 +163,9 @@ detailed router's violations per 10 um bin from its report, and
 `make worst-paths` lists the worst setup and hold path of each mode and
 corner from a signoff run's timing reports. `ROUTE_ITERATIONS=N` ends the
 detailed route after N passes, in the flow and in the ECO; unset, the flow's
-own limit holds. `make timing-final`, `make check-final` and `signoff run`
-and `make views` have run on a routed design (release-8d926b4), and
-`make eco` only up to its detailed route.
+own limit holds. `make timing-final`, `make check-final`, `signoff run` and
+`make views` have run on a routed design (release-8d926b4), and `make eco`
+only up to its detailed route.
 
 ## Layout of the repository
 
