@@ -31,8 +31,8 @@ more::
 Sign-off
 --------
 
-``make signoff`` goes on to the ECO first, which crashed (below). To see
-every check on this design, ``signoff run signoff/isere_spp.toml -D
+After the GDS, ``make signoff`` runs the ECO, and ``make eco``, started by
+hand here, crashed (below). To see every check on this design, ``signoff run signoff/isere_spp.toml -D
 variant=base --record -j 6`` ran on the database before the ECO. It took
 15 minutes and ended::
 
