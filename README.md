@@ -54,8 +54,8 @@ the tree builder gives double width and spacing
 ([release-1731c6d](runs/release-1731c6d.rst)). Each repair pass takes about
 an hour at 14 threads, and the count fell by only 7% a pass in the earlier
 [route-8e535b7](runs/route-8e535b7.rst). The next change takes that rule off
-the entry gates' roots, which lowered the global route's demand by 2%, and
-the band still needs more tracks than that.
+the entry gates' roots, which lowered the global route's demand by 2% in a
+probe. Whether that is enough is still to be seen in the detailed route.
 
 The floorplan gives the 96-entry issue queue a 47.8 um west band. With the
 first 30 um band half of the queue spread into the logic band between the
