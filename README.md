@@ -141,8 +141,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/isere_spp.toml --only lock,design,bench,mutants,coverage`
 (the twelve bench runs on the RTL, the mutation check and coverage), then the flow
 through placement (`make place`), the floorplan and scan check with its nine
-planted faults, and `signoff run --early` on the placed database. It took 21
-minutes on eight threads from a clean checkout of ba956c7 with an empty HOME.
+planted faults, and `signoff run --early` on the placed database. It took 32
+minutes on eight threads from a clean checkout of 63e8e34 with an empty HOME.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make image` (the layout picture),
