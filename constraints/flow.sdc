@@ -9,11 +9,16 @@ unset_case_analysis [get_ports scan_en]
 set_multicycle_path -setup -start 6 -from [get_ports scan_en]
 set_multicycle_path -hold -start 5 -from [get_ports scan_en]
 
-# Give the scan inputs of the flops the 10 ns of the shift clock, counted in core cycles. SE selects
-# SI only with scan_en at 1, which func.sdc holds at 0 and shift.sdc times at the shift period, so
-# these paths never run at the core clock. Hold stays at the same edge, so the flow repairs it.
-set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == SI"]
-if {[llength $scan_inputs]} {
-  set_multicycle_path -setup -end 11 -to $scan_inputs
-  set_multicycle_path -hold -end 10 -to $scan_inputs
-}
+# The scan inputs of the flops keep the core period. With scan_en held at 0 their paths carry no
+# data, but func.sdc does not mark them, so sign-off times them in func mode at the core clock as
+# any other path. They used to have the shift clock's 10 ns here, which hid the path from scan_in[7]
+# to the first register of its chain, 115 um east, from repair: signoff read -335 ps on it in func
+# mode at SS (release-8d926b4).
+
+# Shift mode (shift.sdc) counts every input from the mean arrival of its one clock, with a minimum
+# of 0, and the ctrl registers clock about 100 ps after that mean. func.sdc counts the AXI inputs
+# and rst_ctrl_n from the ctrl mean, so the flow saw no hold need on them, and signoff read -68 ps
+# of hold on AXI inputs in shift mode at SS (release-8d926b4). The flow has one mode, so the same
+# minimum from the core mean is added here; it sets no maximum, so setup is as in func.sdc.
+set_input_delay {*}$core -min 0 -add_delay [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid
+    s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready rst_ctrl_n}]

@@ -2,6 +2,20 @@
 
 set block [ord::get_db_block]
 
+# The tree builder gives the root nets of each tree a non-default rule of double width and spacing.
+# Each of the issue queue's 96 entry clock gates starts a tree of its own, a few um across inside the
+# west band, and its two root nets (the gate's output and the net below its first buffer) took part
+# in 4,328 of the 21,269 violations that the first detailed-route pass of release-8d926b4 left in the
+# band, most of them spacing on M3 to M5. Nets that short gain little from the rule, so it is taken
+# off them; the core and ctrl trees keep it.
+set ndr_removed 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || ![string match "*entry_clk" [$net getName]]} continue
+  $net setNonDefaultRule NULL
+  incr ndr_removed
+}
+puts "post_cts: non-default rule taken off $ndr_removed entry clock root nets"
+
 # Find each macro's nearest register that shared its clock net before the tree
 proc pin_center {iterm} {
   set box [$iterm getBBox]
