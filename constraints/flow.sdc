@@ -16,9 +16,25 @@ set_multicycle_path -hold -start 5 -from [get_ports scan_en]
 # mode at SS (release-8d926b4).
 
 # Shift mode (shift.sdc) counts every input from the mean arrival of its one clock, with a minimum
-# of 0, and the ctrl registers clock about 100 ps after that mean. func.sdc counts the AXI inputs
-# and rst_ctrl_n from the ctrl mean, so the flow saw no hold need on them, and signoff read -68 ps
-# of hold on AXI inputs in shift mode at SS (release-8d926b4). The flow has one mode, so the same
-# minimum from the core mean is added here; it sets no maximum, so setup is as in func.sdc.
-set_input_delay {*}$core -min 0 -add_delay [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid
-    s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready rst_ctrl_n}]
+# of 0, and the ctrl registers clock after that mean. func.sdc counts the AXI inputs and rst_ctrl_n
+# from the ctrl mean, so the flow saw no hold need on them, and signoff read -68 ps of hold on AXI
+# inputs in shift mode at SS (release-8d926b4). The flow has one mode, so once the tree is built
+# their minimum moves earlier by the lead of the ctrl mean over the core mean at the slow corner.
+#
+# The minimum stays counted from the ctrl mean. With both corners loaded, the timer takes the ctrl
+# clock's source latency (clk_core through the core tree to the ctrl gate's output) from the slow
+# corner in the fast corner as well: in the tree of release-0b159c6 the ctrl mean read 376 ps at the
+# slow corner and 346 ps at the fast one, while the core mean fell from 313 to 195 ps. Signoff, which
+# loads one corner at a time, read the ctrl mean 63 ps behind the core mean at FF (release-8d926b4).
+# A minimum counted from the core mean showed up to -172 ps of hold at the fast corner that is not
+# there, and the tree's hold repair of release-0b159c6 left 2,711 ps of hold TNS. Paths from core
+# registers and core-timed inputs into ctrl registers keep that false hold at the fast corner: the
+# one that setup bounds, scan_in[7] into its chain's first register, stays unrepaired in the flow.
+set ctrl_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb*
+    s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready rst_ctrl_n}]
+if {[info exists ::clock_tree_built]} {
+  set ctrl_lead [expr {[mean_clock_arrival ctrl slow] - [mean_clock_arrival core slow]}]
+  if {$ctrl_lead > 0} {
+    set_input_delay {*}$ctrl -min [expr {-$ctrl_lead}] $ctrl_inputs
+  }
+}
