@@ -757,6 +757,13 @@ The project's own steps after the tree builder set the latencies:
   a chain of delay buffers, which came out about 220 ps too long for the
   ``ctrl`` gate, so buffers come off that chain where a branch is late and go
   in ahead of the gate where it is early.
+- The tree builder gives the root nets of every tree a non-default rule of
+  double width and spacing. The placer lays the issue queue out by bit, so
+  the registers of one entry spread over up to 37 by 58 um of the west band,
+  and the 96 entry trees overlap there. Their 192 root nets keep only the
+  default rule: with the double rule they took part in a fifth of the band's
+  violations after the first detailed pass (run route-ndr). The ``core`` and
+  ``ctrl`` trees keep it.
 
 The tree is built on the placement after its setup repair. The port budgets
 count from the mean clock arrival at the registers, so the
@@ -800,11 +807,22 @@ and the first pass to GDS ended it after one pass (run release-8d926b4).
 The design as a whole is dense in its rows: after the tree the cells take
 65% of the row area (macros, halos and channels have no rows), 72% in the
 west band, 67% in the logic band and 26% in the eastern reserve. So the
-queue cannot simply be spread into the logic band. The first change, to be
-judged at global route, takes the non-default rule off the 96 entry-gate
-roots, each of which drives the registers of one entry within a few
-micrometres. On the tree database of release-1731c6d this lowered the
-global route's demand by 2% and its extra rounds from 5 to 1.
+queue cannot simply be spread into the logic band. Taking the non-default
+rule off the entry gates' roots (see Clock tree) cut the first pass's
+violations from 27,881 to 19,466 on the tree database of release-8d926b4,
+40% fewer inside the band and as many outside it (run route-ndr).
+
+The flow's sessions load the slow and the fast corner together, and in
+them the timer takes the ``ctrl`` clock's source latency from the slow
+corner at the fast corner too, so paths from core registers and
+core-timed inputs into ctrl registers show hold misses at the fast corner
+that signoff, which loads one corner at a time, does not find (run
+release-0b159c6). The flow's SDC (``constraints/flow.sdc``) therefore
+counts every ctrl-timed minimum from the ctrl mean, and the one false miss
+that setup bounds, ``scan_in[7]`` into its chain's first register, stays
+unrepaired in the flow's figures. The flow's SDC also adds what shift mode
+asks of the AXI inputs' hold, and times the scan inputs of the flops at the
+core period, as signoff's func mode does.
 
 Timing is not repaired after the global route,
 because each repeater inserted there has the global router route its nets

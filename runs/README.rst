@@ -234,3 +234,23 @@ by that command.
      - 27,881 (one pass), 979 shorts
      - 38,764
      - 6,300
+   * - `route-ndr <route-ndr.rst>`_
+     - 8d926b4's tree database, probe scripts at 3 threads
+     - first detailed pass with the entry gates' roots on the default rule
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 19,466 (first pass; 27,881 with the rule)
+     - 38,764
+     - 6,300
+   * - `release-0b159c6 <release-0b159c6.rst>`_
+     - 0b159c6, clean checkout
+     - stopped in the first detailed pass: the tree's hold repair left false fast-corner misses into ctrl registers
+     - -63.6 (tree)
+     - -399.5 (tree)
+     - -148.8, TNS -2,711 (tree)
+     - 0 (2 extra iterations)
+     - stopped (4,098 at 30%)
+     - 38,825
+     - not read
