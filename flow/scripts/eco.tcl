@@ -63,12 +63,24 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
   }
 }
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $changed] nets rerouted"
+puts "eco: [dict size $changed] nets changed"
 global_route -end_incremental
+
+# The detailed route then starts again from the global route's guides for every net. With only the
+# changed nets taken up, the wires of the others covered the pins of moved cells: on release-45f8dde
+# the router stopped on DRT-1231 (u_issue_queue.entry_lines[71]/SI has no access point). A route
+# that has not converged leaves little worth keeping, and one pass costs about 16 minutes at 12
+# threads.
+set taken_up 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr taken_up
+  }
+}
+puts "eco: wires of $taken_up nets taken up for the detailed route"
 set last_pass [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter $last_pass -verbose 1
 
