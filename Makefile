@@ -47,7 +47,9 @@ route: cts
 gds: route
 	$(ORFS) finish
 
-# Timing ECO on the routed database, as a variant of its own, then its final report and GDS
+# Timing ECO on the routed database, as a variant of its own, then its final report and GDS. The flow
+# copies 6_final.sdc from the route's constraints, which the ECO variant does not have, so the ECO's
+# own constraints take its place.
 ECO_VARIANT = $(VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(ECO_VARIANT)
 .PHONY: eco
@@ -55,6 +57,7 @@ eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_3_scan.odb $(RESULTS)/scan_chains.json $(ECO_RESULTS)/
 	ECO_RESULTS_DIR=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  FLOW_VARIANT=$(ECO_VARIANT) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
 	  do-6_report do-gds
