@@ -43,3 +43,24 @@ reason = "AXI4-Lite protection bits carry no meaning for this register file, whi
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hand each scan chain over from the ctrl clock gate's registers to core registers"
+
+[[allow]]
+what = "unread_input"
+names = ["ev_addr[28]", "ev_addr[29]", "ev_addr[30]", "ev_addr[31]", "ev_addr[32]", "ev_addr[33]", "ev_addr[34]", "ev_addr[35]", "ev_addr[36]", "ev_addr[37]", "ev_addr[38]", "ev_addr[39]"]
+reason = "the prefetch and reject tables match an eviction on its line's index A[8:0] and tag A[27:9] (plan, Prefetch and reject tables), so line-address bits 39:28 are not used"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words and the slave ignores address bits 1:0 (interface, AXI4-Lite transfers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+    "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "every writable register holds its fields in bits 7:0 and a write ignores the bits a register does not have (interface, Registers and AXI4-Lite transfers), so byte lanes 1 to 3 are never written"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0b00) or SLVERR (0b10) and no other response (interface, AXI4-Lite transfers), so bit 0 of each response is always 0"
