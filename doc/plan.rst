@@ -813,16 +813,21 @@ violations from 27,881 to 19,466 on the tree database of release-8d926b4,
 40% fewer inside the band and as many outside it (run route-ndr).
 
 The flow's sessions load the slow and the fast corner together, and in
-them the timer takes the ``ctrl`` clock's source latency from the slow
-corner at the fast corner too, so paths from core registers and
-core-timed inputs into ctrl registers show hold misses at the fast corner
-that signoff, which loads one corner at a time, does not find (run
-release-0b159c6). The flow's SDC (``constraints/flow.sdc``) therefore
-counts every ctrl-timed minimum from the ctrl mean, and the one false miss
-that setup bounds, ``scan_in[7]`` into its chain's first register, stays
-unrepaired in the flow's figures. The flow's SDC also adds what shift mode
-asks of the AXI inputs' hold, and times the scan inputs of the flops at the
-core period, as signoff's func mode does.
+them the timer mixes the corners on the ``ctrl`` clock's source path
+(``clk_core`` through the core tree to the ctrl gate): paths from core
+registers and core-timed inputs into ctrl registers show hold misses at
+the fast corner that signoff, which loads one corner at a time, does not
+find (run release-0b159c6), and at the slow corner a hold path into ctrl
+registers takes fast delays for its launch reference and slow ones for
+its capture (run release-45f8dde). The flow's SDC
+(``constraints/flow.sdc``) counts every ctrl-timed minimum from the ctrl
+mean, and the one false miss that setup bounds, ``scan_in[7]`` into its
+chain's first register, stays unrepaired in the flow's figures. The flow's
+SDC also adds what shift mode asks of the AXI inputs' hold, though with
+the ctrl lead that the tree's placement parasitics give, and times the
+scan inputs of the flops at the core period, as signoff's func mode does.
+A flow SDC without the generated clock, with ``core`` running through the
+ctrl gate and the ctrl period given as multicycles, is the planned way out.
 
 Timing is not repaired after the global route,
 because each repeater inserted there has the global router route its nets

@@ -8,8 +8,9 @@ placement, and with the clock tree after it. Cells are standard cells
 without taps, endcaps and macros. For a routed run the timing is from the
 flow's extraction, and the signoff figures are named. A record of each run
 stands beside this file. ``signoff.csv`` holds the figures of the last
-``signoff run --record`` (release-8d926b4, before its ECO) and is written
-by that command.
+``signoff run --record`` and is written by that command: the rows named
+``isere_spp-base-eco`` come from release-45f8dde, those named
+``isere_spp-base`` from release-8d926b4 before its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +255,13 @@ by that command.
      - stopped (4,098 at 30%)
      - 38,825
      - not read
+   * - `release-45f8dde <release-45f8dde.rst>`_
+     - 45f8dde, clean checkout; resumed at 5bc6c51 after the ECO's route stopped (DRT-1231)
+     - GDS after one detailed pass, the ECO routed again in one pass, ``signoff run`` on every check of the ECO's design
+     - -67.1 (signoff, func, SS)
+     - -747.1 (routed, flow)
+     - -65.3 (signoff, shift, SS); func met at every corner
+     - 0 (3 extra iterations)
+     - 18,930 (one pass), 18,867 after the ECO, 1,011 shorts
+     - 39,093
+     - 6,334
