@@ -11,7 +11,7 @@ base and a strip outline.
 
 ![Placed base layout: macros in a north and a south row, the issue queue in the west band](doc/images/isere_spp_place.png)
 
-*The placed base layout of run release-8d926b4 (`make image`, drawn by
+*The placed base layout of run release-45f8dde (`make image`, drawn by
 `flow/scripts/layout_image.py`): 17 macros in a north and a south row, the
 issue queue and the access registers in the 47.8 um west band, cells in blue,
 M9 straps in red. West is left.*
@@ -26,36 +26,35 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 The design is **not signed off**. The RTL, the reference model and the bench
 are complete at full size, and the RTL is frozen. The flow stitches the scan
 chains, builds and balances the clock tree, repairs timing after it, routes
-globally with no overflow and writes a GDS, but its detailed route does not
-converge, so the GDS still holds routing violations. Every open item is listed
-in [signoff/pending](signoff/pending).
+globally with no overflow, routes in detail, runs a timing ECO and writes a
+GDS and the hand-off views, but its detailed route does not converge, so it
+is ended after one pass and the GDS still holds routing violations. Every
+open item is listed in [signoff/pending](signoff/pending).
 
-The first pass to GDS is run [release-8d926b4](runs/release-8d926b4.rst). It
-ended the detailed route after one pass (`ROUTE_ITERATIONS=1`, 27,881
-violations) and ran `signoff run` on every check in both modes on the design
-before its ECO. Placement, macros, grid, antenna, corners, sdc, constrained
-and exceptions pass on the routed design, as do the function checks. The
-checks that read the final netlist stopped on 26 clock-gate balancing buffers
-named like their nets, which commit 2be2083 fixes. Routing, DRC and LVS
-fail on the unfinished route (979 shorts). Setup misses by 66.9 ps on core
-paths at SS, and by 335 ps on `scan_in[7]`, whose chain now begins in the
-register file in the east. The ECO crashed in the tool's buffer removal; with
-that move left out (d67aa2b) its repair reaches +0.2 ps setup and +5.0 ps
-hold on the flow's parasitics, and it has not been routed and extracted yet.
-So `make signoff` has not yet run whole from one clean checkout.
+The latest full pass is run [release-45f8dde](runs/release-45f8dde.rst):
+`make signoff ROUTE_ITERATIONS=1` from a clean checkout of 45f8dde, resumed
+at 5bc6c51 after the ECO's detailed route stopped on pins covered by kept
+wires (the ECO now routes every net again). `signoff run` on the ECO's
+design: design, bench, coverage, mutants, size, goals, placement, macros,
+grid, corners, sdc, constrained and exceptions pass, and gatesim (all
+twelve runs on the final netlist), equiv, rtl, crossings, power (107.4 mW),
+ir (1.17%) and parasitics pass once the stale pending rows of the earlier
+naming fault are gone; structure passes with the response bits and unread
+inputs that the specification defines listed. Open: routing, DRC and LVS
+(18,867 router violations, 1,011 shorts), setup -67.1 ps at SS on
+macro-read paths, hold -65.3 ps in shift mode on AXI inputs, clock-pin slew
+91.2 ps at TT behind the entry gates, and six pins over the slew limit.
+Func hold is met at every corner. `make signoff` as a whole has not yet run
+through in one go.
 
 The detailed route is what holds the design back. After the tree the cells
 take 65% of the row area, 72% in the west band that holds the 96-entry issue
-queue. With the register file held east of the macro rows in global
-placement ([place-rf](runs/place-rf.rst)) the west mouth of the logic band
-cleared, but after two passes 7,679 of 8,882 violations still lay inside
-the west band, 1,228 of them on the roots of the entry clock gates, which
-the tree builder gives double width and spacing
-([release-1731c6d](runs/release-1731c6d.rst)). Each repair pass takes about
-an hour at 14 threads, and the count fell by only 7% a pass in the earlier
-[route-8e535b7](runs/route-8e535b7.rst). The next change takes that rule off
-the entry gates' roots, which lowered the global route's demand by 2% in a
-probe. Whether that is enough is still to be seen in the detailed route.
+queue. Taking the tree's double-width rule off the entry gates' 192 root
+nets cut the first pass from 27,881 to 18,930 violations and its time by
+half ([route-ndr](runs/route-ndr.rst), release-45f8dde), but 12,593 of them
+still lie in the west band. The flow's own timing of the ctrl domain is
+wrong in its two-corner sessions ([release-0b159c6](runs/release-0b159c6.rst)),
+which is why the shift-mode hold of the AXI inputs is not repaired.
 
 The floorplan gives the 96-entry issue queue a 47.8 um west band. With the
 first 30 um band half of the queue spread into the logic band between the
@@ -78,44 +77,46 @@ east and where the global route's last overflow sat.*
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | routed after one detailed pass, before the ECO: signoff reads -335 ps (func, SS, `scan_in[7]` into the register file), core paths -66.9 ps; the ECO's repair reaches +0.2 ps on the flow's parasitics, not yet routed | 8d926b4, [release-8d926b4](runs/release-8d926b4.rst) |
-| Clock tree | balanced, port registers near the mean | port registers -8.2 to +20.3 ps from the core mean and -1.6 to +1.8 ps from the ctrl mean at the slow corner, -5.2 to +19.9 ps from the core mean at the fast corner (placement parasitics) | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
-| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 1 lockup latch, on the routed database (`make check-final`); `make scan-sim` passes on the stitched netlist of release-1731c6d (1,010 cycles) | 8d926b4, [release-8d926b4](runs/release-8d926b4.rst) |
+| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | signoff after the ECO: -67.1 ps in func at SS on 35 endpoints, from macro reads (typical-only macro model, an estimate); +73.7 ps at TT, +116.6 ps at FF | 45f8dde, [release-45f8dde](runs/release-45f8dde.rst) |
+| Clock tree | balanced, port registers near the mean | port registers within the window at every corner (signoff); clock-pin slew up to 91.2 ps at TT on 105 of 7,564 pins behind the entry gates, over signoff's 60 ps for ASAP7; in the flow at the slow corner, port registers -8.2 to +20.3 ps from the core mean and -1.6 to +1.8 ps from the ctrl mean (placement parasitics) | 45f8dde, [release-45f8dde](runs/release-45f8dde.rst) |
+| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 1 lockup latch, on the routed database (`make check-final`); `make scan-sim` passes on the final netlist (1,010 cycles) | 45f8dde, [release-45f8dde](runs/release-45f8dde.rst) |
 | Accesses per cycle | at least 0.5 | 0.5 | 04fee75, bench `+test=workload` |
 | Evaluations per access | at least 2.0 | 2.0 | 04fee75, bench `+test=workload` |
 | Latency, access to first prefetch | at most 12 cycles | 11 cycles | 04fee75, bench `+test=latency` |
-| Cells | about 50,000 placed | 35,005 placed at `QUEUE_DEPTH` 96, the largest accepted depth, and 38,764 after the clock tree | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
-| Starting utilization | 50% | 50.00% (5,683 um2 of cells, 8,100 um2 of macros, 19,467 um2 of core) | 1731c6d, [release-1731c6d](runs/release-1731c6d.rst) |
+| Cells | about 50,000 placed | 35,005 placed at `QUEUE_DEPTH` 96, the largest accepted depth, and 39,093 after the clock tree and the ECO | 45f8dde, [release-45f8dde](runs/release-45f8dde.rst) |
+| Starting utilization | 50% | 50.00% (5,683 um2 of cells, 8,100 um2 of macros, 19,467 um2 of core) | 45f8dde, [release-45f8dde](runs/release-45f8dde.rst) |
 | Outline | about 1.5:1, west edge short | 170.9 by 113.9 um core (1.50:1), west edge short | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| SLVT share | at most 32% of cells | 8.8% of 38,764 cells on the routed database (`make check-final`) | 8d926b4, [release-8d926b4](runs/release-8d926b4.rst) |
-| Static IR drop | 2.5% per rail | 1.29% VDD, 1.49% VSS on the placed database, with an assumed 50 mW of cells (estimate, `make ir-place`) | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl`, whose pin items pass on the placed database | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| Hold | no violation at FF | routed, before the ECO: signoff reads -8.7 ps (func, FF) and -68 ps (shift, SS, AXI inputs into the register file); the ECO's repair reaches +5.0 ps on the flow's parasitics | 8d926b4, [release-8d926b4](runs/release-8d926b4.rst) |
-| Routing, DRC, LVS | no violation | global route with no overflow; detailed route ended after one pass with 27,881 violations (8,882 after two in release-1731c6d), 462,334 um of wire; LVS 979 shorts | 8d926b4, [release-8d926b4](runs/release-8d926b4.rst) |
+| SLVT share | at most 32% of cells | 8.8% of 39,093 cells on the routed database (`make check-final`) | 45f8dde, [release-45f8dde](runs/release-45f8dde.rst) |
+| Static IR drop | 2.5% per rail | 1.17% VDD, 0.96% VSS on the routed design at the workload's 107.4 mW (signoff `ir` and `power`) | 45f8dde, [release-45f8dde](runs/release-45f8dde.rst) |
+| Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl`, whose pin items pass on the routed database | 45f8dde, [release-45f8dde](runs/release-45f8dde.rst) |
+| Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl`, which passes on the routed database | 45f8dde, [release-45f8dde](runs/release-45f8dde.rst) |
+| Hold | no violation at FF | signoff after the ECO: func met at every corner (+5.7, +6.2 and +3.6 ps at SS, TT and FF); shift mode -65.3 ps at SS and -40.5 ps at FF on AXI inputs into the register file | 45f8dde, [release-45f8dde](runs/release-45f8dde.rst) |
+| Routing, DRC, LVS | no violation | global route with no overflow; detailed route ended after one pass with 18,930 violations (27,881 with the tree's double-width rule on the entry roots), 18,867 after the ECO's route, 459,598 um of wire; 1,066 DRC markers; LVS 1,011 shorts | 45f8dde, [release-45f8dde](runs/release-45f8dde.rst) |
 
 The cell count stays under the specification's estimate of about 50,000 even
-with the issue queue at its largest accepted depth of 96 entries: 34,927
-placed cells, 30% fewer, and 37,882 once the clock tree and its hold repair
-are in (release-8e535b7). The first synthesis at the planned depth of 64 gave 29,233 cells
+with the issue queue at its largest accepted depth of 96 entries: 35,005
+placed cells, 30% fewer, and 39,093 once the clock tree, its hold repair
+and the ECO are in (release-45f8dde). The first synthesis at the planned depth of 64 gave 29,233 cells
 ([place-d64](runs/place-d64.rst)). Nothing was added to close the gap.
 
 ## Verification
 
 The bench (`tb/`) checks every output of the block in every cycle against the
 cycle-accurate reference model (`model/`), written from the specification, in
-twelve runs that take under a second together. Coverage and the gate-level
-runs were run on the RTL of 909b60f (the current RTL) and its synthesized
-netlist; mutants run again in every CI run.
+twelve runs that take under a second together. The figures below come from
+the signoff run of release-45f8dde on the RTL of 909b60f (the current RTL),
+its synthesized netlist and the final netlist of that run; the bench,
+mutants and coverage run again in every CI run.
 
 | Check | Result |
 | --- | --- |
 | `signoff --only lock,design,bench` | pass, twelve runs |
 | Coverage (`--only coverage`) | 100% of lines (698) and branches (330) |
 | Mutants (`--only mutants`) | 29 of 30 caught over all modules, 20 of 20 in control logic |
-| Gate-level runs (`--only gatesim`) | all twelve runs pass on the synthesized netlist from three random starts and from all ones; the final netlist of release-8d926b4 does not build (26 buffers named like their nets, fixed in 2be2083, not yet rerun) |
-| Scan shift simulation (`make scan-sim`) | passes on the stitched placement netlist of run release-1731c6d, every chain at its length and inversion; the final netlist of release-8d926b4 does not compile (same 26 names) |
-| Four-state simulation (`make four-state-sim`) | passes on the synthesized netlist of run release-1731c6d: no control output unknown after reset; the final netlist of release-8d926b4 does not compile (same 26 names) |
+| Gate-level runs (`--only gatesim`) | all twelve runs pass on the synthesized netlist and on the final netlist of release-45f8dde, from three random starts and from all ones |
+| Equivalence (`--only equiv,rtl`) | the final netlist of release-45f8dde proved equal to the synthesized netlist (7,564 registers, 89 outputs, 925 macro inputs) and to the RTL, in functional mode |
+| Scan shift simulation (`make scan-sim`) | passes on the final netlist of release-45f8dde, every chain at its length and inversion; its two planted faults fail |
+| Four-state simulation (`make four-state-sim`) | passes on the final netlist of release-45f8dde: no control output unknown after reset; its planted fault fails |
 
 The one surviving mutant inverts the clock at the clock gate of one issue-queue
 entry, which then loads half a cycle early with the same data; no zero-delay
@@ -163,9 +164,9 @@ detailed router's violations per 10 um bin from its report, and
 `make worst-paths` lists the worst setup and hold path of each mode and
 corner from a signoff run's timing reports. `ROUTE_ITERATIONS=N` ends the
 detailed route after N passes, in the flow and in the ECO; unset, the flow's
-own limit holds. `make timing-final`, `make check-final`, `signoff run` and
-`make views` have run on a routed design (release-8d926b4), and `make eco`
-only up to its detailed route.
+own limit holds. Every step of `make signoff` has run on release-45f8dde;
+`make timing-final` needed the ECO's constraints copied in by hand, which
+the Makefile does from 7bd3af9 on.
 
 ## Layout of the repository
 
