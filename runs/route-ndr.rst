@@ -82,6 +82,34 @@ to 500 a bin, against 90 to 270 a bin along the logic band::
         0   132   154   206   180    89     4     1     .     .     .     .     .     .     .     .     .    18
               0    10    20    30    40    50    60    70    80    90   100   110   120   130   140   150   160
 
+Probe e4: the second pass
+-------------------------
+
+The global route of probe e2, routed in detail for two passes in a session
+of its own at 3 threads (``-droute_end_iter 1``). The first pass repeated
+e2's exactly (19,466 violations, 58 minutes); the second took 69 minutes
+and left 4,861, against 8,882 after the second pass of release-1731c6d
+with the rule on. 3,698 of them lie in the west band, 323 on an entry
+clock net::
+
+    violations per 10 um bin, all layers (x east, y north, lower left corner)
+      110     5     6    35    13    11     .     .     .     .     .     .     .     .     .     4     .     .
+      100    23    56    81    48    21     .     .     .     .     .     .     .     .     .     4     1     4
+       90    27    54   102    81    26     4     .     .     .     .     .     .     .     .     .     .     .
+       80    19   129    94    82    27     .     1     .     .     .     .     .     .     .     8     1     .
+       70    37   143    71   139    54    10     1     5     4     3    16     .     1     .     8    37    33
+       60    33    67    71   144   146    26    17    26    20    32    34    51    13    10     8    93    24
+       50    41   175   198   155   134    81    32    21    43    20    24    49    25    22    23    41    34
+       40    12   125   125   221   116    35    24    31    10     6    14    50    14     .    10    29     6
+       30    10    87   151    40     7     .     .     .     .     .     .     .     .     .     .     .     7
+       20    13    19    18    10     6     .     .     .     .     .     .     .     .     .     .     .     .
+       10    20    36     8    19    20     .     .     .     .     .     .     .     .     .     .     .     .
+        0    13     9    62     7     9     .     .     .     .     .     .     .     .     .     .     .     .
+              0    10    20    30    40    50    60    70    80    90   100   110   120   130   140   150   160
+
+The most common kinds are end-of-line keep-out on M4 (836) and M2 (732)
+and spacing on M3 (561).
+
 Probe e1 (stopped): padding as well
 ------------------------------------
 
