@@ -832,10 +832,14 @@ ctrl gate and the ctrl period given as multicycles, is the planned way out.
 Timing is not repaired after the global route,
 because each repeater inserted there has the global router route its nets
 again, which took longer than the rest of the flow. The routed database is
-extracted and repaired by a timing ECO (``make eco``), whose changed nets
-are routed again in detail. The ECO repairs slew and capacitance first, then
-setup without removing buffers, since the tool's buffer removal crashed on
-the routed database, and then hold.
+extracted and repaired by a timing ECO (``make eco``). The ECO repairs slew
+and capacitance first, then setup without removing buffers, since the
+tool's buffer removal crashed on the routed database, and then hold. The
+global route is updated for the changed nets, and the detailed route then
+starts again for every net from the guides: when only the changed nets
+were taken up, kept wires covered the pins of moved registers and the
+router stopped (run release-45f8dde). While the route does not converge,
+this costs one pass, about 16 minutes at 12 threads.
 
 
 Power grid
