@@ -810,7 +810,9 @@ west band, 67% in the logic band and 26% in the eastern reserve. So the
 queue cannot simply be spread into the logic band. Taking the non-default
 rule off the entry gates' roots (see Clock tree) cut the first pass's
 violations from 27,881 to 19,466 on the tree database of release-8d926b4,
-40% fewer inside the band and as many outside it (run route-ndr).
+40% fewer inside the band and as many outside it, and on the global route
+of release-45f8dde the detailed route then came down to 6 violations after
+five passes, in about an hour at 12 threads (run route-ndr).
 
 The flow's sessions load the slow and the fast corner together, and in
 them the timer mixes the corners on the ``ctrl`` clock's source path

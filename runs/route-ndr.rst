@@ -110,6 +110,32 @@ clock net::
 The most common kinds are end-of-line keep-out on M4 (836) and M2 (732)
 and spacing on M3 (561).
 
+Probe e5: release-45f8dde's global route, routed to the end
+------------------------------------------------------------
+
+The global-route database of `release-45f8dde <release-45f8dde.rst>`_
+(``5_1_grt.odb``, entry roots on the default rule), routed in detail in a
+session of its own at 12 threads with the router's own pass limit and a
+report after every pass. The first pass repeated the flow's exactly::
+
+    pass                       violations   minutes
+    0                              18,930      16.2
+    1                               4,260      19.1
+    2                               3,639      14.6
+    3                                  87       7.9
+    4 (guides tiles)                    6       3.5
+    5 (guides tiles)                    6       0.9
+    6 (stubborn tiles)     running at the time of writing
+
+After the second pass 2,932 of the 3,639 violations lay in the west band
+and 124 at its mouth (x = 49 to 70 um); the third pass, which rips up with
+a different cost schedule, cleared nearly all of them. So with the entry
+roots on the default rule the detailed route converges to a handful of
+violations in about an hour at 12 threads, where the runs with the rule
+fell by only 7% a pass after the second. The flow has ended its route
+after one pass since release-8d926b4 (``ROUTE_ITERATIONS=1``); the next
+run routes to the end.
+
 Probe e1 (stopped): padding as well
 ------------------------------------
 

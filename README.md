@@ -27,9 +27,10 @@ The design is **not signed off**. The RTL, the reference model and the bench
 are complete at full size, and the RTL is frozen. The flow stitches the scan
 chains, builds and balances the clock tree, repairs timing after it, routes
 globally with no overflow, routes in detail, runs a timing ECO and writes a
-GDS and the hand-off views, but its detailed route does not converge, so it
-is ended after one pass and the GDS still holds routing violations. Every
-open item is listed in [signoff/pending](signoff/pending).
+GDS and the hand-off views. Its runs so far end the detailed route after one
+pass, so the GDS still holds routing violations; routed to the end in a
+probe, the same global route came down to 6 violations. Every open item is
+listed in [signoff/pending](signoff/pending).
 
 The latest full pass is run [release-45f8dde](runs/release-45f8dde.rst):
 `make signoff ROUTE_ITERATIONS=1` from a clean checkout of 45f8dde, resumed
@@ -51,8 +52,11 @@ The detailed route is what holds the design back. After the tree the cells
 take 65% of the row area, 72% in the west band that holds the 96-entry issue
 queue. Taking the tree's double-width rule off the entry gates' 192 root
 nets cut the first pass from 27,881 to 18,930 violations and its time by
-half ([route-ndr](runs/route-ndr.rst), release-45f8dde), but 12,593 of them
-still lie in the west band. The flow's own timing of the ctrl domain is
+half ([route-ndr](runs/route-ndr.rst), release-45f8dde), 12,593 of them in
+the west band. Routed on in a probe at 12 threads, that global route fell
+to 4,260, 3,639, 87 and then 6 violations after the next four passes, in
+about an hour; with the rule on, the earlier runs fell by only 7% a pass
+after the second. The next run routes to the end. The flow's own timing of the ctrl domain is
 wrong in its two-corner sessions ([release-0b159c6](runs/release-0b159c6.rst)),
 which is why the shift-mode hold of the AXI inputs is not repaired.
 
