@@ -800,7 +800,7 @@ now fills M2 to M5 inside it. Its cells take 62 to 80% of its rows after the
 tree, and after two passes the detailed route left 7,679 of its 8,882
 violations inside the band, 1,228 of them on the roots of the entry clock
 gates, which the tree builder gives double width and spacing (run
-release-1731c6d). The detailed route does not converge yet, so the number
+release-1731c6d). That route did not converge, so the number
 of its passes is a make variable (``ROUTE_ITERATIONS``, 64 unless given),
 and the first pass to GDS ended it after one pass (run release-8d926b4).
 
