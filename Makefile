@@ -62,6 +62,33 @@ eco:
 	  FLOW_VARIANT=$(ECO_VARIANT) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
 	  do-6_report do-gds
 
+# Timing ECO one corner a session (flow/scripts/eco_corner.tcl), on a routed and extracted design:
+# the ECO's unless CORNER_INPUT names another results folder. The session at the slow corner splits
+# clock nets over the slew limit and repairs slew, setup and hold; the one at the fast corner repairs
+# hold on the first one's extraction. A session that changes nothing routes nothing, but one that
+# does routes every net again: on release-67a4c07's route the router took up all nets, not only
+# those given to it (runs/eco-corner.rst). The clock-pin slew limit is 60 ps at TT; at SS the entry
+# leaves' slew read 1.06 to 1.5 times their TT figure (release-45f8dde), so 55 ps at SS leaves room.
+# The result is a variant of its own, with the flow's final report and GDS, and its input's
+# constraints serve that report. Not yet part of make signoff: no run of it has ended.
+CORNER_VARIANT = $(VARIANT)-eco2
+CORNER_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(CORNER_VARIANT)
+CORNER_INPUT ?= $(ECO_RESULTS)
+ECO_CORNER = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_corner.tcl
+.PHONY: eco-corners
+eco-corners:
+	mkdir -p $(CORNER_RESULTS)
+	cp $(CORNER_INPUT)/1_2_yosys.v $(CORNER_INPUT)/1_3_scan.odb $(CORNER_INPUT)/scan_chains.json $(CORNER_RESULTS)/
+	ECO_INPUT=$(CORNER_INPUT)/6_final.odb ECO_OUTPUT=$(CORNER_RESULTS)/7_eco_slow.odb ECO_SETUP=1 ECO_CLOCK_SLEW=55 \
+	  $(ECO_CORNER) CORNERS=slow RUN_LOG_NAME_STEM=7_eco_slow
+	ECO_INPUT=$(CORNER_RESULTS)/7_eco_slow.odb ECO_OUTPUT=$(CORNER_RESULTS)/6_1_fill.odb \
+	  $(ECO_CORNER) CORNERS=fast RUN_LOG_NAME_STEM=7_eco_fast
+	cp $(CORNER_INPUT)/6_1_fill.sdc $(CORNER_RESULTS)/6_1_fill.sdc
+	cp $(CORNER_INPUT)/6_1_fill.sdc $(CORNER_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  FLOW_VARIANT=$(CORNER_VARIANT) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	  do-6_report do-gds
+
 # Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics, constraints,
 # pin order and macro placement
 VIEWS_DIR = $(CURDIR)/build/handoff/$(VARIANT)

@@ -32,9 +32,19 @@ set_multicycle_path -hold -start 5 -from [get_ports scan_en]
 # one that setup bounds, scan_in[7] into its chain's first register, stays unrepaired in the flow.
 set ctrl_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb*
     s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready rst_ctrl_n}]
+#
+# With one corner loaded (the ECO's sessions, eco_corner.tcl) nothing is mixed, and the minimum is set
+# as shift mode sets it: 0 from a register near the core mean, so that the timer also credits only
+# the clock path that the two registers share. Counted from the ctrl mean instead, it got the ctrl
+# tree's reconvergence credit: on release-45f8dde's routed design it read -33 ps of hold at SS where
+# signoff read -65.3 ps in shift mode.
 if {[info exists ::clock_tree_built]} {
-  set ctrl_lead [expr {[mean_clock_arrival ctrl slow] - [mean_clock_arrival core slow]}]
-  if {$ctrl_lead > 0} {
-    set_input_delay {*}$ctrl -min [expr {-$ctrl_lead}] $ctrl_inputs
+  if {[llength $::env(CORNERS)] == 1} {
+    set_input_delay {*}$core -min 0 -add_delay $ctrl_inputs
+  } else {
+    set ctrl_lead [expr {[mean_clock_arrival ctrl slow] - [mean_clock_arrival core slow]}]
+    if {$ctrl_lead > 0} {
+      set_input_delay {*}$ctrl -min [expr {-$ctrl_lead}] $ctrl_inputs
+    }
   }
 }

@@ -828,8 +828,9 @@ chain's first register, stays unrepaired in the flow's figures. The flow's
 SDC also adds what shift mode asks of the AXI inputs' hold, though with
 the ctrl lead that the tree's placement parasitics give, and times the
 scan inputs of the flops at the core period, as signoff's func mode does.
-A flow SDC without the generated clock, with ``core`` running through the
-ctrl gate and the ctrl period given as multicycles, is the planned way out.
+The way out taken is to leave the final repair to sessions that load one
+corner each (see the corner ECO below), rather than a flow SDC without the
+generated clock.
 
 Timing is not repaired after the global route,
 because each repeater inserted there has the global router route its nets
@@ -840,8 +841,28 @@ tool's buffer removal crashed on the routed database, and then hold. The
 global route is updated for the changed nets, and the detailed route then
 starts again for every net from the guides: when only the changed nets
 were taken up, kept wires covered the pins of moved registers and the
-router stopped (run release-45f8dde). While the route does not converge,
-this costs one pass, about 16 minutes at 12 threads.
+router stopped (run release-45f8dde). On a converged route this costs a
+second whole detailed route.
+
+The ECO's repair therefore does not see the wires that the design ends
+with, and its two-corner session mixes the corners on the ctrl clock's
+source path. A corner ECO (``make eco-corners``,
+``flow/scripts/eco_corner.tcl``) repairs on the extraction of the routed
+design with one corner loaded per session, as signoff times it: the slow
+corner's session splits clock nets whose sinks see over 55 ps of slew there
+(signoff's limit is 60 ps at TT; a net with several sinks gets a copy of its
+buffer, fed from the same net, for the farther half of its sinks, and a net
+with one sink has its driver moved half-way towards it) and repairs slew,
+setup and hold; the fast corner's session repairs hold. In those sessions
+the flow's SDC sets the AXI inputs' shift-mode minimum as shift mode does,
+0 from a register near the core mean, so that the timer credits only the
+clock path that launch reference and capture share; counted from the ctrl
+mean it read -33 ps where signoff read -65.3 ps (run eco-corner). The
+probes matched signoff's setup and shift-mode hold at SS within 1.3 ps and
+cleared both before the route, but the route after the repair cost as much
+as the flow's own, and none ended, so the stage is not yet part of
+``make signoff``. The next step is to split the clock nets at the tree
+stage and let the corner ECO route once.
 
 
 Power grid

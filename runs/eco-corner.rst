@@ -1,0 +1,116 @@
+eco-corner: a timing ECO with one corner per session (probes, stopped)
+======================================================================
+
+The ECO of ``make signoff`` (``flow/scripts/eco.tcl``) repairs on the
+extraction of the flow's route, in a session with the slow and the fast
+corner loaded, and then routes every net again. Its repair therefore never
+sees the wires that the design ends with, and its two-corner session mixes
+the corners on the ctrl clock's source path (runs
+`release-0b159c6 <release-0b159c6.rst>`_ and
+`release-45f8dde <release-45f8dde.rst>`_). These probes try a second stage,
+``flow/scripts/eco_corner.tcl`` (``make eco-corners``), that reads the
+extraction of the routed design with one corner loaded, as signoff's
+timing does. None of them reached the end of its route, so the stage is
+not part of ``make signoff``.
+
+The flow's extraction of release-45f8dde's ECO design (``6_final.spef``)
+is the same file as signoff's ``parasitics/SS.spef`` of that run, byte for
+byte after the date line; both use the kit's extraction rules.
+
+Probe c1: release-45f8dde's ECO design, the constraints as they were
+---------------------------------------------------------------------
+
+A session with only the slow corner, the flow's extraction and
+``constraints/flow.sdc`` of 67a4c07, four threads::
+
+    eco_corner: before at slow
+    worst slack max -67.13
+    tns max -623.23
+    worst slack min -32.99
+    tns min -294.64
+
+The setup figure is signoff's own (-67.131 ps in func at SS). Hold is not:
+signoff read -65.3 ps in shift mode at SS on the AXI inputs into the
+register file, and the flow's constraints, which count the inputs' minimum
+from the ctrl mean less the ctrl lead, read -33 ps. The reason is in
+signoff's worst path: shift mode launches the input from a core register's
+early clock arrival (270.7 ps) and captures at a ctrl register's late one
+(414.4 ps), and the two share only the top of the core tree. Counted from a
+ctrl register, launch and capture share the whole ctrl tree, and the timer
+credits its reconvergence pessimism. The session repaired setup (35
+endpoints, 12 cells resized, 6 pin swaps, none left) and hold (23 buffers).
+Its route was to take up the nets of the changed cells and of every cell
+within 2 um of one (2,678 nets), but this design's own route had ended
+after one pass with 18,867 violations, and the router stopped on the same
+pin as the ECO of release-45f8dde had::
+
+    [ERROR DRT-1231] Pin u_issue_queue.entry_lines\[71\]$_DFF_P_/SI does not have access point
+
+It was stopped there; an unfinished route is no basis for an ECO.
+
+Probe c2: the same design, new constraints and the clock split, no route
+------------------------------------------------------------------------
+
+``constraints/flow.sdc`` now sets the AXI inputs' shift-mode minimum as
+shift mode does when one corner is loaded: 0 from a register near the core
+mean, with ``-add_delay``. The session also split clock nets whose sinks
+see over 55 ps of slew at SS (signoff's limit is 60 ps at TT). It stopped
+before the route, by a copy of the script with an exit there::
+
+    eco_corner: before at slow
+    worst slack max -67.13
+    worst slack min -66.59
+    tns min -1199.20
+    eco_corner: 75 clock nets over 55 ps; 74 split, 1 drivers moved
+
+Hold now reads -66.6 ps against signoff's -65.3 ps. The repair fixed 2
+slew misses (3 buffers), 35 setup endpoints and 119 hold endpoints (120
+buffers); 210 cells changed. The one driver moved is ``delaybuf_12_core``,
+whose one sink is the ctrl gate's clock pin at the end of a long wire
+(79.7 ps of slew at TT in release-45f8dde).
+
+To pick the limit, the clock-pin slews of release-45f8dde's routed design
+were read at SS and TT in sessions of their own: where TT read over 30 ps,
+SS read 1.06 to 1.51 times as much (median 1.26), and each of the 19
+drivers over 60 ps at TT had a sink over 65.7 ps at SS.
+
+Probe c3: release-67a4c07's flow route
+--------------------------------------
+
+The flow's routed design of `release-67a4c07 <release-67a4c07.rst>`_
+(no violations left) with its extraction, before that run's ECO, at four
+threads::
+
+    eco_corner: before at slow
+    worst slack max -55.15
+    tns max -1841.07
+    worst slack min -70.43
+    tns min -1304.58
+    eco_corner: 66 clock nets over 55 ps; 65 split, 1 drivers moved
+
+The repair: 11 buffers on 8 nets for slew; 104 setup endpoints, all
+repaired by 49 resized cells (11 larger, 38 to a faster threshold voltage)
+and 8 pin swaps; 133 hold endpoints, 134 buffers, +5.07 ps left; 254 cells
+changed. With the 2 um halo, 16,762 nets would have been taken up (16,155
+of them beside a changed cell), so the session was stopped and started
+again with neighbours only where they touch a changed cell: 2,753 nets,
+2,146 of them beside one. The router's first pass then took 45.7 minutes
+at four threads and 2 h 52 min of CPU, about what the flow's first pass
+over every net took (3 h 12 min of CPU), and left 19,574 violations, most
+of them shorts (1,957 on M2, 2,254 on M3, 1,741 on M4). It was stopped at
+the start of the second pass, to give the cores back to release-67a4c07.
+
+What the probes show
+--------------------
+
+- With one corner loaded, setup at SS is signoff's to the picosecond, and
+  with the new minimum so is the shift-mode hold of the AXI inputs (within
+  1.3 ps). In the flow's two-corner ECO session the same route read -55.15
+  ps of setup but -135.89 ps of hold, from the mixed corners.
+- Repair on the routed design's own extraction clears setup and hold at SS
+  before the route; whether they hold after it is not known, since no
+  route ended.
+- The detailed route after an ECO costs about as much as the flow's, even
+  when most wires are kept. So a stage that repairs in several sessions
+  should route once, and the clock split belongs at the tree stage, where
+  the flow's repair and route take it in at no extra cost.
