@@ -39,7 +39,7 @@ set ctrl_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wval
 # tree's reconvergence credit: on release-45f8dde's routed design it read -33 ps of hold at SS where
 # signoff read -65.3 ps in shift mode.
 if {[info exists ::clock_tree_built]} {
-  if {[llength $::env(CORNERS)] == 1} {
+  if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] == 1} {
     set_input_delay {*}$core -min 0 -add_delay $ctrl_inputs
   } else {
     set ctrl_lead [expr {[mean_clock_arrival ctrl slow] - [mean_clock_arrival core slow]}]
