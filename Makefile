@@ -161,6 +161,15 @@ image:
 	IMAGE_LEFS="$(call orfs_var,TECH_LEF) $(call orfs_var,SC_LEF) $(call orfs_var,ADDITIONAL_LEFS)" \
 	  $(PYTHON_EXE) flow/scripts/layout_image.py $(IMAGE_DIR)/$(VARIANT)_place.def $(IMAGE_DIR)/$(VARIANT)_place.png
 
+# Layout picture of a routed design (ROUTED_DEF, default the variant's final DEF), with its wires
+ROUTED_DEF ?= $(RESULTS)/6_final.def
+.PHONY: routed-image
+routed-image:
+	mkdir -p $(IMAGE_DIR)
+	IMAGE_WIRES="M2 M3 M4 M5 M6 M7" \
+	IMAGE_LEFS="$(call orfs_var,TECH_LEF) $(call orfs_var,SC_LEF) $(call orfs_var,ADDITIONAL_LEFS)" \
+	  $(PYTHON_EXE) flow/scripts/layout_image.py $(ROUTED_DEF) $(IMAGE_DIR)/$(VARIANT)_routed.png
+
 # Wire demand map of a database (DEMAND_ODB, default the clock tree's), drawn over its layout
 DEMAND_ODB ?= $(RESULTS)/4_cts.odb
 .PHONY: demand-image

@@ -1,4 +1,5 @@
-# Layout picture from a DEF
+# Layout picture from a DEF. With IMAGE_WIRES (a list of routing layers), the routed wires of those
+# layers are drawn over the cells, each layer in a colour of its own.
 import os
 import sys
 
@@ -13,9 +14,21 @@ options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = os.environ["IMAGE_LEFS"].split()
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 1
+# Supply wiring goes to layers of its own (datatype 5), so that a routing layer holds only signal wires
+options.lefdef_config.special_routing_suffix = ".SPECIAL"
+options.lefdef_config.special_routing_datatype = 5
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
+
+
+def find_layer(name):
+    """The index of the layer that carries this name, alone or among the names the reader merged"""
+    for index in layout.layer_indexes():
+        if name in layout.get_info(index).name.split(";"):
+            return index
+    return None
+
 
 # Draw macros and cells as boxes, with the M9 straps and the pins
 picture = db.Layout()
@@ -32,10 +45,19 @@ for instance in top.each_inst():
         canvas.shapes(macros).insert(instance.bbox())
     elif not name.upper().startswith(("VIA", "TAPCELL", "FILLER", "DECAP")):
         canvas.shapes(cells).insert(instance.bbox())
-for source, target in (("M9", straps), ("M4.PIN", pins), ("M5.PIN", pins)):
-    index = layout.find_layer(source)
+wire_layers = os.environ.get("IMAGE_WIRES", "").split()
+for source, target in ((() if wire_layers else (("M9.SPECIAL", straps),)) + (("M4.PIN", pins), ("M5.PIN", pins))):
+    index = find_layer(source)
     if index is not None:
         canvas.shapes(target).insert(top.shapes(index))
+
+# Routed wires, lowest layer first
+wire_colors = (0x40a040, 0xd04080, 0x30b0d0, 0xe0a020, 0x8050c0, 0xc03030)
+for number, name in enumerate(wire_layers):
+    index = find_layer(name)
+    if index is None:
+        sys.exit(f"layout_image: the DEF has no layer {name}")
+    canvas.shapes(picture.layer(10 + number, 0, name)).insert(top.shapes(index))
 
 # Shade the bins whose horizontal wire demand passes 75% and 100% of the tracks per um
 if demand_file:
@@ -66,6 +88,13 @@ for layer, color, pattern in ((5, 0x000000, 1), (2, 0x6d8cc0, 0), (1, 0x505050, 
     properties.fill_color = color
     properties.frame_color = color
     properties.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), properties)
+for number, name in enumerate(wire_layers):
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{10 + number}/0@1"
+    properties.fill_color = wire_colors[number % len(wire_colors)]
+    properties.frame_color = wire_colors[number % len(wire_colors)]
+    properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
