@@ -812,7 +812,10 @@ rule off the entry gates' roots (see Clock tree) cut the first pass's
 violations from 27,881 to 19,466 on the tree database of release-8d926b4,
 40% fewer inside the band and as many outside it, and on the global route
 of release-45f8dde the detailed route then came down to 6 violations after
-five passes, in about an hour at 12 threads (run route-ndr).
+five passes, in about an hour at 12 threads (run route-ndr). Run to the
+router's own end in a whole ``make signoff``, it reached no violation after
+its seventh pass, in 1 h 13 min at 14 threads, and the ECO's route again
+reached none (run release-67a4c07).
 
 The flow's sessions load the slow and the fast corner together, and in
 them the timer mixes the corners on the ``ctrl`` clock's source path

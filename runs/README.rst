@@ -9,7 +9,7 @@ without taps, endcaps and macros. For a routed run the timing is from the
 flow's extraction, and the signoff figures are named. A record of each run
 stands beside this file. ``signoff.csv`` holds the figures of the last
 ``signoff run --record`` and is written by that command: the rows named
-``isere_spp-base-eco`` come from release-45f8dde, those named
+``isere_spp-base-eco`` come from release-67a4c07, those named
 ``isere_spp-base`` from release-8d926b4 before its ECO.
 
 .. list-table::
@@ -265,3 +265,23 @@ stands beside this file. ``signoff.csv`` holds the figures of the last
      - 18,930 (one pass), 18,867 after the ECO, 1,011 shorts
      - 39,093
      - 6,334
+   * - `eco-corner <eco-corner.rst>`_
+     - 67a4c07 and 8e2aa58's probe scripts, on release-45f8dde's ECO design and release-67a4c07's flow route, four threads
+     - repair with one corner per session; each probe stopped before or in its route
+     - -55.15 before, none after the repair (release-67a4c07's route, SS, before the route)
+     - -1,841 before
+     - -70.4 in the shift form before, +5.07 after the repair (134 buffers), before the route
+     - not run
+     - 19,574 after the first pass (stopped)
+     - 254 cells changed
+     - not read
+   * - `release-67a4c07 <release-67a4c07.rst>`_
+     - 67a4c07, clean checkout, one invocation
+     - GDS with the route run to the end, the ECO routed again to the end, ``signoff run`` on every check of the ECO's design, the project's checks and views
+     - -68.6 (signoff, func, SS)
+     - -516.8 (signoff, func, SS)
+     - -68.5 (signoff, shift, SS); func met at every corner
+     - 0 (3 extra iterations)
+     - 0 router violations (flow and ECO); signoff routing, DRC (44 of 216 windows) and LVS pass
+     - 39,063
+     - 6,332
