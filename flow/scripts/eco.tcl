@@ -20,11 +20,9 @@ report_worst_slack -min
 report_tns -min
 
 # Record every instance and where it stands, to find what the repair changes
+source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [eco_snapshot $block]
 
 # Take the fillers out and open the routing for changes
 remove_fillers
@@ -38,31 +36,10 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_remov
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalize only new and resized cells: hold the others in place
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $block $before
 
 # Reroute every net whose pins changed or moved
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
-  }
-}
+set changed [lindex [eco_changed $block $before] 1]
 puts "eco: [dict size $changed] nets changed"
 global_route -end_incremental
 

@@ -50,11 +50,9 @@ proc eco_report {label} {
 }
 eco_report before
 
+source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [eco_snapshot $block]
 
 remove_fillers
 global_route -start_incremental
@@ -142,33 +140,10 @@ if {[env_var_equals ECO_SETUP 1]} {
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalize only new, resized and moved cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $block $before
 
 # The changed cells, and the nets on them
-set changed_insts {}
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  lappend changed_insts $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
-  }
-}
+lassign [eco_changed $block $before] changed_insts changed
 dict for {name net} $extra_nets { dict set changed $name $net }
 
 # A corner with nothing repaired passes the design on as it is
