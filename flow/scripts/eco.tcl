@@ -48,18 +48,12 @@ global_route -end_incremental
 # the router stopped on DRT-1231 (u_issue_queue.entry_lines[71]/SI has no access point). A route
 # that has not converged leaves little worth keeping, and one pass costs about 16 minutes at 12
 # threads.
-set taken_up 0
+set signal_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr taken_up
-  }
+  if {[$net getSigType] ni {POWER GROUND}} { lappend signal_nets $net }
 }
-puts "eco: wires of $taken_up nets taken up for the detailed route"
-set last_pass [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter $last_pass -verbose 1
+puts "eco: wires of [eco_take_up $signal_nets] nets taken up for the detailed route"
+eco_route $::env(REPORTS_DIR)/7_eco_drc.rpt
 
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)

@@ -45,3 +45,22 @@ proc eco_changed {block snapshot} {
   }
   return [list $insts $nets]
 }
+
+# Take up the wires of the given nets; the number taken up
+proc eco_take_up {nets} {
+  set taken_up 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken_up
+    }
+  }
+  return $taken_up
+}
+
+# Detailed route to the flow's pass limit, if one is given, or to the router's own
+proc eco_route {drc_report} {
+  set last_pass [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+  detailed_route -output_drc $drc_report -droute_end_iter $last_pass -verbose 1
+}

@@ -194,18 +194,10 @@ foreach inst $changed_insts {
     }
   }
 }
-set taken_up 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr taken_up
-  }
-}
+set taken_up [eco_take_up [dict values $changed]]
 puts "eco_corner: [llength $changed_insts] cells changed; [dict size $changed] nets to route ($neighbours beside them), $taken_up wires taken up"
 
-set last_pass [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
-detailed_route -output_drc [file rootname $output]_drc.rpt -droute_end_iter $last_pass -verbose 1
+eco_route [file rootname $output]_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
