@@ -11,7 +11,10 @@ the corners on the ctrl clock's source path (runs
 ``flow/scripts/eco_corner.tcl`` (``make eco-corners``), that reads the
 extraction of the routed design with one corner loaded, as signoff's
 timing does. None of them reached the end of its route, so the stage is
-not part of ``make signoff``.
+not part of ``make signoff``. Probes c1 and c2 ran earlier, uncommitted
+forms of the script (c1 with a 2 um neighbour halo, c2 with an exit before
+its route); c3 and c4 ran it as committed in 8e2aa58, which takes up the
+nets of the changed cells and of the cells that touch them.
 
 The flow's extraction of release-45f8dde's ECO design (``6_final.spef``)
 is the same file as signoff's ``parasitics/SS.spef`` of that run, byte for
@@ -100,6 +103,34 @@ over every net took (3 h 12 min of CPU), and left 19,574 violations, most
 of them shorts (1,957 on M2, 2,254 on M3, 1,741 on M4). It was stopped at
 the start of the second pass, to give the cores back to release-67a4c07.
 
+Probe c4: release-67a4c07's ECO design
+--------------------------------------
+
+The signed design of release-67a4c07 (after its ECO) with its extraction,
+at 12 threads on an otherwise idle machine::
+
+    eco_corner: before at slow
+    worst slack max -68.63
+    tns max -516.85
+    worst slack min -69.71
+    tns min -1313.85
+    eco_corner: 64 clock nets over 55 ps; 63 split, 1 drivers moved
+
+Setup and its TNS are signoff's to the picosecond (-68.626 ps, 516.8 ps
+over 25 endpoints), and hold is within 1.2 ps of signoff's shift-mode
+figure at SS (-68.5 ps). The repair changed 184 cells; the route took up
+the 2,015 nets on them and on the cells that touch them, and its first
+pass stopped at 40%::
+
+    [ERROR DRT-1231] Pin u_issue_queue.entry_lines\[3006\]$_DFF_P_/SI does not have access point
+    Error: eco_corner.tcl, 233 DRT-1231
+
+Kept wires of other nets covered the access points of a pin whose net was
+to be routed again, on a route with no violation, so taking up the
+neighbours' nets does not make a partial route safe. Since a partial route
+cost no less than a whole one in probe c3, ``eco_corner.tcl`` now takes up
+every signal net, as ``eco.tcl`` does.
+
 What the probes show
 --------------------
 
@@ -111,6 +142,7 @@ What the probes show
   before the route; whether they hold after it is not known, since no
   route ended.
 - The detailed route after an ECO costs about as much as the flow's, even
-  when most wires are kept. So a stage that repairs in several sessions
-  should route once, and the clock split belongs at the tree stage, where
-  the flow's repair and route take it in at no extra cost.
+  when most wires are kept, and keeping them can stop it (DRT-1231). So a
+  stage that repairs in several sessions should route once, and the clock
+  split belongs at the tree stage, where the flow's repair and route take
+  it in at no extra cost.

@@ -48,11 +48,7 @@ global_route -end_incremental
 # the router stopped on DRT-1231 (u_issue_queue.entry_lines[71]/SI has no access point). A route
 # that has not converged leaves little worth keeping, and one pass costs about 16 minutes at 12
 # threads.
-set signal_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} { lappend signal_nets $net }
-}
-puts "eco: wires of [eco_take_up $signal_nets] nets taken up for the detailed route"
+puts "eco: wires of [eco_take_up [eco_signal_nets $block]] nets taken up for the detailed route"
 eco_route $::env(REPORTS_DIR)/7_eco_drc.rpt
 
 # Fill and connect the supplies again

@@ -64,3 +64,12 @@ proc eco_route {drc_report} {
   set last_pass [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
   detailed_route -output_drc $drc_report -droute_end_iter $last_pass -verbose 1
 }
+
+# The block's nets other than the supplies
+proc eco_signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+  }
+  return $nets
+}

@@ -6,10 +6,10 @@
 # stage reads the extraction of the routed design with only the corner in CORNERS loaded, as the
 # sign-off timing does, repairs there, routes the result and extracts it for the next stage.
 #
-# It takes up only the wires of the nets that the repair touched and of those beside them, but on
-# release-67a4c07's route (2,753 of 39,000 nets taken up) the router's first pass took as much CPU as
-# the flow's first pass over every net (2 h 52 min against 3 h 12 min) and left 19,574 violations
-# (runs/eco-corner.rst). So a session that changes anything costs about a whole detailed route.
+# A session that changes anything routes every net again: with only the touched nets and their
+# neighbours' taken up, the router's first pass on release-67a4c07's route took as much CPU as the
+# flow's over every net, and on that run's ECO design it stopped on a pin under kept wires
+# (runs/eco-corner.rst). So a session that changes anything costs a whole detailed route.
 #
 # ECO_INPUT names the database to read, with its extraction beside it (.spef for .odb); ECO_OUTPUT
 # names the database to write, and its extraction goes beside it. ECO_SETUP = 1 repairs setup before
@@ -155,47 +155,11 @@ if {![llength $changed_insts] && ![dict size $changed]} {
 }
 global_route -end_incremental
 
-# Kept wires can cover the pins of a changed cell, and the router then finds no access point
-# (DRT-1231, release-45f8dde). So the nets of every cell that touches a changed one, or lies within
-# ECO_HALO um of it, are routed again too. A halo of 2 um took up 16,155 nets for 254 changed cells
-# on release-67a4c07's route, two fifths of the design. Cells are binned in 10 um squares.
-set dbu [$block getDbUnitsPerMicron]
-set halo [expr {int([env_var_exists_and_non_empty ECO_HALO] ? $::env(ECO_HALO) * $dbu : 0)}]
-set bin [expr {10 * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bx [expr {([$box xMin] - $halo) / $bin}]} {$bx <= ([$box xMax] + $halo) / $bin} {incr bx} {
-    for {set by [expr {([$box yMin] - $halo) / $bin}]} {$by <= ([$box yMax] + $halo) / $bin} {incr by} {
-      dict lappend bins $bx,$by $inst
-    }
-  }
-}
-set neighbours 0
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo}]; set x1 [expr {[$box xMax] + $halo}]
-  set y0 [expr {[$box yMin] - $halo}]; set y1 [expr {[$box yMax] + $halo}]
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins $bx,$by]} continue
-      foreach other [dict get $bins $bx,$by] {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-          if {![dict exists $changed [$net getName]]} {
-            dict set changed [$net getName] $net
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-set taken_up [eco_take_up [dict values $changed]]
-puts "eco_corner: [llength $changed_insts] cells changed; [dict size $changed] nets to route ($neighbours beside them), $taken_up wires taken up"
+# The detailed route starts again from the guides for every net, as in eco.tcl. Taking up only the
+# changed nets and those of the cells that touch them left kept wires over a changed net's pin on
+# release-67a4c07's ECO design, and the router stopped on DRT-1231 (entry_lines[3006]/SI); and with
+# fewer nets taken up the route cost no less (runs/eco-corner.rst).
+puts "eco_corner: [llength $changed_insts] cells changed, [dict size $changed] nets on them; wires of [eco_take_up [eco_signal_nets $block]] nets taken up"
 
 eco_route [file rootname $output]_drc.rpt
 
