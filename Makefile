@@ -66,8 +66,8 @@ eco:
 # the ECO's unless CORNER_INPUT names another results folder. The session at the slow corner splits
 # clock nets over the slew limit and repairs slew, setup and hold; the one at the fast corner repairs
 # hold on the first one's extraction. A session that changes nothing routes nothing, but one that
-# does routes every net again: on release-67a4c07's route the router took up all nets, not only
-# those given to it (runs/eco-corner.rst). The clock-pin slew limit is 60 ps at TT; at SS the entry
+# does routes every net again, since a partial route cost no less and stopped on pins under kept
+# wires (runs/eco-corner.rst). The clock-pin slew limit is 60 ps at TT; at SS the entry
 # leaves' slew read 1.06 to 1.5 times their TT figure (release-45f8dde), so 55 ps at SS leaves room.
 # The result is a variant of its own, with the flow's final report and GDS, and its input's
 # constraints serve that report. Not yet part of make signoff: no run of it has ended.
