@@ -863,7 +863,9 @@ clock path that launch reference and capture share; counted from the ctrl
 mean it read -33 ps where signoff read -65.3 ps (run eco-corner). The
 probes matched signoff's setup and shift-mode hold at SS within 1.3 ps and
 cleared both before the route, but the route after the repair cost as much
-as the flow's own, and none ended, so the stage is not yet part of
+as the flow's own even with most wires kept, and one such partial route
+stopped on a pin under kept wires (DRT-1231), so each session now routes
+every net again. None has ended, so the stage is not yet part of
 ``make signoff``. The next step is to split the clock nets at the tree
 stage and let the corner ECO route once.
 
