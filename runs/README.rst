@@ -266,13 +266,13 @@ stands beside this file. ``signoff.csv`` holds the figures of the last
      - 39,093
      - 6,334
    * - `eco-corner <eco-corner.rst>`_
-     - 67a4c07 and 8e2aa58's probe scripts, on release-45f8dde's ECO design and release-67a4c07's flow route, four threads
+     - 67a4c07 and 8e2aa58's probe scripts, on release-45f8dde's ECO design and release-67a4c07's flow route (four threads) and ECO design (12 threads)
      - repair with one corner per session; each probe stopped before or in its route
      - -55.15 before, none after the repair (release-67a4c07's route, SS, before the route)
      - -1,841 before
      - -70.4 in the shift form before, +5.07 after the repair (134 buffers), before the route
      - not run
-     - 19,574 after the first pass (stopped)
+     - 19,574 after the first pass (c3, stopped); DRT-1231 in the first pass (c4)
      - 254 cells changed
      - not read
    * - `release-67a4c07 <release-67a4c07.rst>`_
