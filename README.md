@@ -99,7 +99,7 @@ east and where the global route's last overflow sat.*
 | Starting utilization | 50% | 50.00% (5,683 um2 of cells, 8,100 um2 of macros, 19,467 um2 of core) | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
 | Outline | about 1.5:1, west edge short | 170.9 by 113.9 um core (1.50:1), west edge short | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
 | SLVT share | at most 32% of cells | 8.9% of 39,063 cells on the routed database (`make check-final`) | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-| Static IR drop | 2.5% per rail | 1.17% VDD on the routed design at the workload's 107.4 mW (signoff `ir` and `power`); the flow's own analysis read 1.62% VDD and 1.36% VSS | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
+| Static IR drop | 2.5% per rail | 1.17% VDD on the routed design at the workload's 107.4 mW (signoff `ir` and `power`); the flow's own analysis of the route before the ECO read 1.62% VDD and 1.36% VSS | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
 | Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl`, whose pin items pass on the routed database | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
 | Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` and signoff `routing`, which pass on the routed database | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
 | Hold | no violation at FF | signoff after the ECO: func met at every corner (+10.3, +7.5 and +1.5 ps at SS, TT and FF); shift mode -68.5 ps at SS and -43.3 ps at FF on AXI inputs into the register file | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
