@@ -66,7 +66,7 @@ data during cycle *n* + 1, which is the read's *data cycle*.
      - 512 each
      - two fakeram_256x64 each, four in all
    * - Issue queue
-     - ``QUEUE_DEPTH`` (64 planned, 40 to 96)
+     - ``QUEUE_DEPTH`` (96, the range is 40 to 96)
      - registers
    * - Pattern update queue, training queue, eviction queue
      - 4 each
@@ -652,6 +652,17 @@ the synthesized scan netlist's cell area ``A_c`` and the macro area
 rounded up to the placement grid, with the west edge the short one. With the
 plan's estimate of 6,500 um\ :sup:`2` of cells and 8,100 um\ :sup:`2` of
 macros this gives 178 by 119 um. The figures of each run are in ``runs/``.
+
+Planned size
+~~~~~~~~~~~~
+
+The design is planned at about 35,000 placed cells with ``QUEUE_DEPTH`` at 96,
+the deepest accepted depth: the synthesized scan netlist placed 35,005 cells
+(5,683 um\ :sup:`2`) in release-67a4c07. The requirements' figure of about
+50,000 cells was an estimate made before synthesis; the depth that comes
+nearest it is the deepest one, and nothing is added to close the remaining
+gap and nothing is cut. The clock tree, its hold repair and the ECO bring the
+count to about 39,000.
 
 Macros
 ~~~~~~

@@ -1,7 +1,7 @@
 # Isere-SPP prefetcher slice: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 70000
 
 [limits]
 ir_drop_pct = 2.5
@@ -88,6 +88,12 @@ min = 0.5
 [[goal]]
 figure = "bench_evaluations_per_access"
 min = 2.0
+
+# Outline at 50% starting utilization: the frozen netlist's 5,683 um2 of cells and 8,100 um2 of
+# macros give a 19,467 um2 core and a 20,087 um2 die; 1% allowed over
+[[goal]]
+figure = "die_area_um2"
+max = 20300
 
 # Macro power for the drop analysis
 [power.macro_mw]
