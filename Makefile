@@ -47,46 +47,42 @@ route: cts
 gds: route
 	$(ORFS) finish
 
-# Timing ECO on the routed database, as a variant of its own, then its final report and GDS. The flow
-# copies 6_final.sdc from the route's constraints, which the ECO variant does not have, so the ECO's
-# own constraints take its place.
+# Timing ECO on the routed database, as a variant of its own, in rounds of one session a corner
+# (flow/scripts/eco_corner.tcl). Each session reads the extraction of the design before it with only
+# its corner loaded, as signoff does, repairs there, routes the nets that it changed and extracts the
+# result. The slow session also splits clock nets over 55 ps at SS and repairs setup, the fast one
+# repairs hold. A round in which neither session changes anything ends the ECO, and so does the
+# third. The flow's final report and GDS then follow on the variant, with the route's constraints.
 ECO_VARIANT = $(VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/isere_spp/$(ECO_VARIANT)
+ECO_ROUNDS ?= 3
+ECO_CORNER = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_VARIANT=$(ECO_VARIANT) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_corner.tcl
 .PHONY: eco
 eco:
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_3_scan.odb $(RESULTS)/scan_chains.json $(ECO_RESULTS)/
-	ECO_RESULTS_DIR=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/7_eco_0.odb
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/7_eco_0.spef
+	@last=0; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  echo "make eco: round $$round"; \
+	  ECO_INPUT=$(ECO_RESULTS)/7_eco_$$last.odb ECO_OUTPUT=$(ECO_RESULTS)/7_eco_$${round}_slow.odb \
+	    ECO_SETUP=1 ECO_CLOCK_SLEW=55 $(ECO_CORNER) CORNERS=slow RUN_LOG_NAME_STEM=7_eco_$${round}_slow || exit 1; \
+	  ECO_INPUT=$(ECO_RESULTS)/7_eco_$${round}_slow.odb ECO_OUTPUT=$(ECO_RESULTS)/7_eco_$$round.odb \
+	    $(ECO_CORNER) CORNERS=fast RUN_LOG_NAME_STEM=7_eco_$${round}_fast || exit 1; \
+	  last=$$round; \
+	  if grep -qE "^eco_corner: nothing (to repair|changed)" $(ECO_LOGS)/7_eco_$${round}_slow.log && \
+	     grep -qE "^eco_corner: nothing (to repair|changed)" $(ECO_LOGS)/7_eco_$${round}_fast.log; then break; fi; \
+	done; \
+	cp $(ECO_RESULTS)/7_eco_$$last.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  FLOW_VARIANT=$(ECO_VARIANT) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
-	  do-6_report do-gds
-
-# Timing ECO one corner a session (flow/scripts/eco_corner.tcl), on a routed and extracted design:
-# the ECO's unless CORNER_INPUT names another results folder. The session at the slow corner splits
-# clock nets over the slew limit and repairs slew, setup and hold; the one at the fast corner repairs
-# hold on the first one's extraction. A session that changes nothing routes nothing, but one that
-# does routes every net again, since a partial route cost no less and stopped on pins under kept
-# wires (runs/eco-corner.rst). The clock-pin slew limit is 60 ps at TT; at SS the entry
-# leaves' slew read 1.06 to 1.5 times their TT figure (release-45f8dde), so 55 ps at SS leaves room.
-# The result is a variant of its own, with the flow's final report and GDS, and its input's
-# constraints serve that report. Not yet part of make signoff: no run of it has ended.
-CORNER_VARIANT = $(VARIANT)-eco2
-CORNER_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(CORNER_VARIANT)
-CORNER_INPUT ?= $(ECO_RESULTS)
-ECO_CORNER = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_corner.tcl
-.PHONY: eco-corners
-eco-corners:
-	mkdir -p $(CORNER_RESULTS)
-	cp $(CORNER_INPUT)/1_2_yosys.v $(CORNER_INPUT)/1_3_scan.odb $(CORNER_INPUT)/scan_chains.json $(CORNER_RESULTS)/
-	ECO_INPUT=$(CORNER_INPUT)/6_final.odb ECO_OUTPUT=$(CORNER_RESULTS)/7_eco_slow.odb ECO_SETUP=1 ECO_CLOCK_SLEW=55 \
-	  $(ECO_CORNER) CORNERS=slow RUN_LOG_NAME_STEM=7_eco_slow
-	ECO_INPUT=$(CORNER_RESULTS)/7_eco_slow.odb ECO_OUTPUT=$(CORNER_RESULTS)/6_1_fill.odb \
-	  $(ECO_CORNER) CORNERS=fast RUN_LOG_NAME_STEM=7_eco_fast
-	cp $(CORNER_INPUT)/6_1_fill.sdc $(CORNER_RESULTS)/6_1_fill.sdc
-	cp $(CORNER_INPUT)/6_1_fill.sdc $(CORNER_RESULTS)/6_final.sdc
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  FLOW_VARIANT=$(CORNER_VARIANT) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
 	  do-6_report do-gds
 
 # Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics, constraints,

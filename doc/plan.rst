@@ -761,13 +761,31 @@ The project's own steps after the tree builder set the latencies:
 
 - The macros' clock pins are taken off before the tree is built. Each macro
   then gets a buffer of its own beside its clock pin, fed from the net above
-  the leaf of its nearest register, so that it is clocked with its registers
-  and its pin load stays off their leaves.
+  the leaf of its nearest register, so that its pin load stays off their
+  leaves.
+- Leaf nets whose sinks see over 40 ps of slew in the tree's estimate at SS
+  are split: a copy of the leaf buffer, fed from the same net, drives the half
+  of the sinks farther from it, and a lone sink's driver moves half-way
+  towards it. The placer lays the issue queue out by bit, so one entry gate's
+  leaves reached up to 105 um of half-perimeter, and signoff read up to
+  95.4 ps of clock-pin slew at TT there (limit 60 ps, run release-67a4c07). No
+  clock gate is cloned. The limit comes from the same run: on its entry
+  leaves the routed slew at SS was up to 1.6 times the tree's estimate, and
+  the slew at SS at least 1.06 times that at TT, so 40 ps here stays under
+  60 ps at TT.
 - Each gated branch is brought to the mean latency of the ungated registers
   at the slow corner, within 15 ps. The tree builder pads a gate's input with
   a chain of delay buffers, which came out about 220 ps too long for the
   ``ctrl`` gate, so buffers come off that chain where a branch is late and go
   in ahead of the gate where it is early.
+- A macro's read data leaves through a long clock to output (240 ps at SS
+  with the typical-only model's derate), while most macros' address and write paths
+  have over 100 ps to spare (the reject table's second bank 304 ps at SS). Each macro's clock buffer is therefore fed from
+  a net one to three levels higher in its branch, as many levels as split the
+  difference between its read paths' and its input paths' setup slack, as
+  long as its read paths keep their hold margin at FF. In release-67a4c07 the
+  reject table's second bank was clocked 52 ps after the registers that its
+  reads feed, and 12 of the 25 setup misses started there.
 - The tree builder gives the root nets of every tree a non-default rule of
   double width and spacing. The placer lays the issue queue out by bit, so
   the registers of one entry spread over up to 37 by 58 um of the west band,
@@ -782,6 +800,17 @@ constraints are read again once the tree is built, and setup and hold are
 repaired from there. The registers at the ports are leaves of the same
 balanced tree, and the flow reports their spread around the mean at each
 corner.
+
+Setup is repaired after the tree with a margin of 20 ps, since the route
+costs the repaired paths slack that the tree's estimate does not show: in
+release-67a4c07 the worst slack went from -45.5 ps after the tree to
+-55.2 ps on the flow's route, and the ECO's repair, which met every endpoint
+on that route's wires, ended at -68.6 ps once its changes were routed. The
+ECO (see Routing) repairs with the same margin on each round's own
+extraction, so that what a round's route costs stays inside it. Signal nets
+are repaired with a 20% margin on the slew limit after the tree: the net
+from ``scan_in[7]`` to the first register of its chain, 115 um east, passed
+in the estimate and read 0.342 ns after routing (limit 0.32 ns).
 
 Hold is repaired after the tree with a margin of 5 ps over the constraints'
 8 ps hold uncertainty. Most endpoints near the margin are scan inputs of
@@ -843,43 +872,35 @@ SDC also adds what shift mode asks of the AXI inputs' hold, though with
 the ctrl lead that the tree's placement parasitics give, and times the
 scan inputs of the flops at the core period, as signoff's func mode does.
 The way out taken is to leave the final repair to sessions that load one
-corner each (see the corner ECO below), rather than a flow SDC without the
+corner each (see the ECO below), rather than a flow SDC without the
 generated clock.
 
-Timing is not repaired after the global route,
-because each repeater inserted there has the global router route its nets
-again, which took longer than the rest of the flow. The routed database is
-extracted and repaired by a timing ECO (``make eco``). The ECO repairs slew
-and capacitance first, then setup without removing buffers, since the
-tool's buffer removal crashed on the routed database, and then hold. The
-global route is updated for the changed nets, and the detailed route then
-starts again for every net from the guides: when only the changed nets
-were taken up, kept wires covered the pins of moved registers and the
-router stopped (run release-45f8dde). On a converged route this costs a
-second whole detailed route.
+Timing is not repaired after the global route, because each repeater
+inserted there has the global router route its nets again, which took
+longer than the rest of the flow. The routed database is extracted and
+repaired by a timing ECO (``make eco``, ``flow/scripts/eco_corner.tcl``) in
+rounds. A round is one session at the slow corner and one at the fast
+corner, each with only its own corner loaded, as signoff times the design,
+and each on the extraction of the design before it. The slow session splits
+clock nets whose sinks see over 55 ps of slew there, then repairs slew and
+capacitance, setup with a 20 ps margin and without removing buffers (the
+tool's buffer removal crashed on the routed database), and hold. The fast
+session repairs hold. In both, the flow's SDC sets the AXI inputs'
+shift-mode minimum as shift mode does, 0 from a register near the core
+mean, so that the timer credits only the clock path that launch reference
+and capture share: counted from the ctrl mean it read -33 ps where signoff
+read -65.3 ps (run eco-corner). A session that finds its corner met passes
+the design on, and a round in which neither session changes anything ends
+the ECO, as does the third round.
 
-The ECO's repair therefore does not see the wires that the design ends
-with, and its two-corner session mixes the corners on the ctrl clock's
-source path. A corner ECO (``make eco-corners``,
-``flow/scripts/eco_corner.tcl``) repairs on the extraction of the routed
-design with one corner loaded per session, as signoff times it: the slow
-corner's session splits clock nets whose sinks see over 55 ps of slew there
-(signoff's limit is 60 ps at TT; a net with several sinks gets a copy of its
-buffer, fed from the same net, for the farther half of its sinks, and a net
-with one sink has its driver moved half-way towards it) and repairs slew,
-setup and hold; the fast corner's session repairs hold. In those sessions
-the flow's SDC sets the AXI inputs' shift-mode minimum as shift mode does,
-0 from a register near the core mean, so that the timer credits only the
-clock path that launch reference and capture share; counted from the ctrl
-mean it read -33 ps where signoff read -65.3 ps (run eco-corner). The
-probes matched signoff's setup and shift-mode hold at SS within 1.3 ps and
-cleared both before the route, but the route after the repair cost as much
-as the flow's own even with most wires kept, and one such partial route
-stopped on a pin under kept wires (DRT-1231), so each session now routes
-every net again. None has ended, so the stage is not yet part of
-``make signoff``. The next step is to split the clock nets at the tree
-stage and let the corner ECO route once.
-
+Only the cells that a session changed are legalized, with the others held in
+place, and only the nets on them lose their wires. The global route is
+updated for those nets, and the detailed router routes them among the kept
+wires. Where the router stops on a pin without an access point (DRT-1231,
+as on ``entry_lines[3006]/SI`` in run eco-corner), the nets on that pin's
+cell and on the cells within 1 um of it are taken up as well and the route
+starts again. After four such attempts every net is taken up and routed
+from the guides, which costs a whole detailed route.
 
 Power grid
 ----------

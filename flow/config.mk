@@ -65,13 +65,20 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets are split above this slew estimate (ps at SS) and signal nets repaired with this
+# margin on the slew limit (percent), both for the estimate's error against the route (doc/plan.rst,
+# Clock tree and margins)
+export CLOCK_SLEW_LIMIT = 40
+export TREE_SLEW_MARGIN = 20
 
 # Timing repair
 # Hold margin over the constraints' 8 ps uncertainty. At 10 ps the tree's repair buffered 2,886
 # endpoints, 2,081 of which met hold already, and put 2,283 buffers into the full west band
 # (runs/release-90b3110.rst). The ECO after routing repairs what extraction shows.
 export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# Setup margin for the route's loss after the tree and after each ECO round (doc/plan.rst, Clock tree
+# and margins)
+export SETUP_SLACK_MARGIN = 20
 
 # Routing: signals on M2 to M7, M8 and M9 for power only
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl

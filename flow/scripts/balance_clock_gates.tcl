@@ -74,7 +74,7 @@ estimate_parasitics -placement
 # Measure, adjust, and measure again, since a buffer taken off also changes the slews around it
 set changed {}
 set serial 0
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 8} {incr pass} {
   set latencies [branch_latencies]
   if {![dict exists $latencies ""]} { error "balance_clock_gates: no ungated register found" }
   set target [dict get $latencies ""]

@@ -70,13 +70,37 @@ foreach entry $::macro_clocks {
 # buffer beside a pin in a channel without rows moves up to 40 um out of it.
 detailed_placement
 
+# Split clock nets with slow edges
+# On release-67a4c07 the routed leaves read up to 1.6 times this estimate's slew at SS, and SS at least
+# 1.06 times TT, so 40 ps here keeps the clock pins under signoff's 60 ps at TT.
+source $::env(PROJECT_DIR)/flow/scripts/split_clock_nets.tcl
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  if {![dict size [split_clock_nets $::env(CLOCK_SLEW_LIMIT)]]} break
+  detailed_placement
+}
+
 # Bring each clock gate's branch to the ungated registers' latency
 source $::env(PROJECT_DIR)/flow/scripts/balance_clock_gates.tcl
+
+# Split again where the balance left a long hop ahead of a gate
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  if {![dict size [split_clock_nets $::env(CLOCK_SLEW_LIMIT)]]} break
+  detailed_placement
+}
 
 # Port budgets follow the tree: read the constraints again with the tree built
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/flow.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock macros earlier where their input paths have the slack
+source $::env(PROJECT_DIR)/flow/scripts/clock_macros_early.tcl
+advance_macro_clocks 3
+detailed_placement
 estimate_parasitics -placement
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
@@ -87,6 +111,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
 
+# Repair slew with margin, then timing
+# The first scan register of chain 7 sits far east of its scan_in pin, and that net's slew at SS
+# read 0.342 ns after routing (limit 0.32 ns) where the placement estimate passed it (release-67a4c07).
+repair_design -slew_margin $::env(TREE_SLEW_MARGIN) -verbose
 repair_timing_helper
 detailed_placement
 check_placement -verbose
