@@ -28,8 +28,8 @@ set_multicycle_path -hold -start 5 -from [get_ports scan_en]
 # loads one corner at a time, read the ctrl mean 63 ps behind the core mean at FF (release-8d926b4).
 # A minimum counted from the core mean showed up to -172 ps of hold at the fast corner that is not
 # there, and the tree's hold repair of release-0b159c6 left 2,711 ps of hold TNS. Paths from core
-# registers and core-timed inputs into ctrl registers keep that false hold at the fast corner: the
-# one that setup bounds, scan_in[7] into its chain's first register, stays unrepaired in the flow.
+# registers and core-timed inputs into ctrl registers keep that false hold in the two-corner
+# sessions, and the ECO's one-corner sessions judge them.
 set ctrl_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb*
     s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready rst_ctrl_n}]
 #
