@@ -192,6 +192,23 @@ SIGNOFF_TIMING ?= $(CURDIR)/build/signoff/full-$(VARIANT)/timing
 worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_TIMING)
 
+# Breakdown of the failing setup paths of a signed design, one session a corner, against signoff's
+# own slacks (SIGNOFF_TIMING), into a table of clock, macro, wire and logic delay
+BREAKDOWN_DIR = $(FLOW_WORK)/setup-breakdown/$(VARIANT)
+.PHONY: setup-breakdown
+setup-breakdown:
+	mkdir -p $(BREAKDOWN_DIR)
+	for corner in slow fast; do \
+	  macros=""; \
+	  if [ -f $(BREAKDOWN_DIR)/reports/slow/macro_paths.txt ]; then \
+	    macros=$$(sed -n 's/^into \(.*\), max$$/\1/p' $(BREAKDOWN_DIR)/reports/slow/macro_paths.txt | tr '\n' ' '); \
+	  fi; \
+	  ECO_INPUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef DIAG_OUTPUT=$(BREAKDOWN_DIR)/reports \
+	    DIAG_MACROS="$$macros" DIAG_ENDPOINTS=$(BREAKDOWN_DIR)/reports/slow/summary.txt \
+	    $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/scripts/setup_paths.tcl RUN_LOG_NAME_STEM=setup_paths_$$corner || exit 1; \
+	done
+	python3 scripts/setup_table.py $(BREAKDOWN_DIR)/reports $(SIGNOFF_TIMING)/func/SS/sta.tsv $(BREAKDOWN_DIR)/tables.rst
+
 # Continuous integration: function, then the flow through placement with its checks
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 .PHONY: ci ci-function ci-flow
