@@ -1,0 +1,584 @@
+Isere-SPP integration notes
+===========================
+
+Isere-SPP is the prefetcher of one last-level cache slice, one flat ASAP7
+block with 17 fakeram macros, built for 1.1 GHz on ``clk_core``. It takes
+demand accesses from the tag pipeline on its west edge and offers prefetches
+to the miss queue on the same edge, takes eviction notices from the
+data-array controller on its east edge, and is configured over an AXI4-Lite
+slave on its south edge. Every output comes straight from a register. The
+behaviour at the ports is in *Isere-SPP interface*, the design in
+*Isere-SPP design plan*.
+
+The block ships in two outlines, the base and the strip. They share the
+netlist, the constraints and every west and south pin, and differ in the
+east edge. The base has been routed and checked. The strip has not been
+built, so its figures below are planned ones.
+
+Measured figures come from run release-67a4c07 (commit 67a4c07, one
+``make signoff`` from a clean checkout), on the design after its timing ECO
+(variant ``base-eco``), unless another run is named. **The block is not
+signed off.** What is still open is listed at the end.
+
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - Base (measured, release-67a4c07)
+     - Strip (planned)
+   * - Die
+     - 173.016 by 116.100 um (20,087 um\ :sup:`2`)
+     - 163.944 by 116.100 um (19,034 um\ :sup:`2`)
+   * - Core
+     - 170.856 by 113.940 um (19,467 um\ :sup:`2`)
+     - 161.784 by 113.940 um (18,434 um\ :sup:`2`)
+   * - Core to die edge
+     - 1.08 um on every side (four rows)
+     - 1.08 um on every side
+   * - Starting utilization
+     - 50.00%
+     - 55.00%
+   * - Short edge
+     - west and east
+     - west and east
+
+All coordinates in this document and in the pin and macro files count
+from the lower-left corner of the die.
+
+The width of the strip follows from the rule that its starting
+utilization reads 55% at the height of the base. The frozen scan netlist
+holds 5,683.4 um\ :sup:`2` of cells, and the 17 macros take 8,099.7
+um\ :sup:`2` (floorplan of release-67a4c07)::
+
+    core area = 8,099.7 + 5,683.4 / 0.55 = 18,433.2 um2
+    width     = 18,433.2 / 113.94       = 161.78 um
+              = 2,996 sites of 0.054 um = 161.784 um
+
+The east edge therefore moves 9.072 um west (5.3% of the core width). The
+base keeps its macros out of the eastern 6% of its core (10.25 um), so its
+macro rows would still fit the strip. Treat these sizes as planned until
+``make views`` writes them for the strip.
+
+
+Pins
+----
+
+Signal pins sit on the west, south and east edges. The north edge carries
+none. Bus bits run from bit 0 up. Along the west and east edges the order
+counts from the south, along the south edge from the west. The pins are
+24 nm by 84 nm shapes at the die edge.
+
+.. list-table:: Pins of the base, release-67a4c07
+   :header-rows: 1
+   :widths: 9 45 8 8 30
+
+   * - Edge
+     - Ports, in order
+     - Pins
+     - Layer
+     - Span (um)
+   * - West
+     - ``acc_valid``, ``acc_hit``, ``acc_prefetched``, ``acc_core``,
+       ``acc_pc``, ``acc_addr``
+     - 65
+     - M4
+     - y 2.508 to 56.604 (southern half)
+   * - West
+     - ``pf_ready``, ``pf_valid``, ``pf_low``, ``pf_core``, ``pf_addr``
+     - 49
+     - M4
+     - y 59.628 to 113.436 (northern half)
+   * - South
+     - ``rst_core_n``, ``rst_ctrl_n``, ``clk_ctrl_en``, ``scan_en``,
+       ``scan_in``, ``scan_out``, then the AXI ports: ``awaddr``,
+       ``awprot``, ``awready``, ``awvalid``, ``wdata``, ``wready``,
+       ``wstrb``, ``wvalid``, ``bready``, ``bresp``, ``bvalid``,
+       ``araddr``, ``arprot``, ``arready``, ``arvalid``, ``rdata``,
+       ``rready``, ``rresp``, ``rvalid`` (each ``s_axi_``)
+     - 132
+     - M5
+     - x 2.268 to 47.724 (under the west band)
+   * - South
+     - ``clk_core``
+     - 1
+     - M5
+     - x 95.388
+   * - East
+     - ``ev_valid``, ``ev_used``, ``ev_addr``
+     - 42
+     - M4
+     - y 44.460 to 71.676 (between the macro rows)
+   * - North
+     - none
+     - 0
+     -
+     -
+
+All south pins lie west of x = 95.4 um, which is 55% of the die width of
+the base and 58% of the planned width of the strip. The flow holds
+``clk_core``, the easternmost, west of 85% of the die width of the base
+(147.1 um), which is within the western 90% of the strip (147.5 um).
+Signals are routed on M2 to M7 only. Note that the abstract marks
+``clk_core`` as ``USE SIGNAL``, so you may have to declare it a clock at
+the top.
+
+The two outlines differ only as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base
+     - Strip (planned)
+   * - East edge
+     - x = 173.016 um
+     - x = 163.944 um
+   * - ``ev_valid``, ``ev_used``, ``ev_addr``
+     - M4 at the east edge, order above
+     - same order and layer, moved with the east edge
+   * - West and south pins
+     - as above
+     - frozen, the same layer and coordinates
+   * - Netlist, scan chains, constraints
+     - as built
+     - frozen (the strip starts from the base's stitched netlist)
+   * - Placement, macros, clock tree
+     - as built
+     - placed and built again, repair by resizing and buffering only
+   * - M9 supply straps
+     - 16 of each net
+     - the same pitch from the west, fewer in the east
+
+The east pins are spread over the logic band between the two macro rows, so
+their y coordinates stay those of the base as long as the strip's rows keep
+the base's heights. Take the final coordinates from the strip's pin file.
+
+
+Clocks
+------
+
+``clk_core`` is the only clock input. The ``ctrl`` clock is made inside the
+block. The kit's clock gate in ``u_ctrl_clock_gate`` passes ``clk_core``
+in the cycles where ``clk_ctrl_en`` is 1. The slice's clock controller
+asserts ``clk_ctrl_en`` in alternate core cycles, so ``ctrl`` runs at half
+rate, and its rising edges are the core edges that end a cycle with
+``clk_ctrl_en`` at 1. Your AXI fabric must run on the same enable, so that
+it sees the same phase. Crossings between ``core`` and ``ctrl`` are
+single-cycle synchronous paths with no exception (*Isere-SPP design plan*,
+Clocks and resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 40 30
+
+   * - Clock
+     - Mode
+     - Source
+     - Period
+   * - ``core``
+     - func
+     - ``clk_core``
+     - 909 ps (1.1 GHz)
+   * - ``ctrl``
+     - func
+     - ``u_ctrl_clock_gate.u_icg/GCLK``, generated from ``clk_core`` with
+       edges 1, 2 and 5
+     - 1,818 ps, high for 454.5 ps
+   * - ``scan``
+     - shift
+     - ``clk_core``
+     - 10,000 ps (100 MHz)
+
+The port budgets count from the mean clock arrival at the registers of
+their clock. The constraints place that reference on the register whose
+clock arrives nearest the mean. At the top you therefore balance
+``clk_core`` at the pin of the block as a sink with the core mean below, and the
+clock of your AXI fabric against the ctrl mean. Any difference between
+your launch or capture clock and these means comes out of the port
+budgets.
+
+.. list-table:: Mean clock arrival from the ``clk_core`` pin (signoff, release-67a4c07)
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Port registers farthest from the mean at SS, TT and FF, against
+       the window of 5% of the period that signoff allows
+   * - ``core``
+     - 288.4
+     - 209.3
+     - 165.9
+     - 19.9, 15.9 and 17.8 ps over 220 registers (window 45.5 ps)
+   * - ``ctrl``
+     - 390.1
+     - 287.2
+     - 229.1
+     - 2.4, 2.2 and 2.2 ps over 101 registers (window 90.9 ps)
+
+The ctrl registers are clocked 101.7 ps after the core mean at SS, 77.9 ps
+at TT and 63.2 ps at FF, since their branch passes the clock gate. The
+overall skew was 152.7 ps. The timing models of the same run give the
+clock path from ``clk_core`` to the registers as 256.8 to 333.0 ps at SS
+and 147.8 to 205.2 ps at FF (rising edge), and the capacitance of the pin
+as 15.6 fF at SS.
+
+
+Resets
+------
+
+Both resets are synchronous and active low, and the registers have a
+synchronous reset or none. The block contains no reset synchronizer, since
+no clock is asynchronous. You must drive ``rst_core_n`` from the core domain
+and ``rst_ctrl_n`` from the ctrl phase, within the budgets under Port
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_core_n``
+     - Registered once beside its pin, so the core side enters reset one
+       edge after the pin. ``pf_valid`` is 0, accesses and eviction notices
+       are ignored and not counted, every counter reads 0 and ``STATUS``
+       bit 0 is 1. The AXI slave and the configuration work on.
+     - F0 is the second edge that samples the pin high. The macros are
+       cleared at F1 to F256 while ``STATUS`` bit 1 is 1, and accesses and
+       notices up to F256 are dropped and counted in ``CLEAR_DROPS``. An
+       access in the cycle that ends at F257 is accepted.
+   * - ``rst_ctrl_n``
+     - Sampled at ctrl edges. Every AXI ready is 0 and the configuration
+       registers return to their defaults, which the core side uses at
+       once. Responses already owed survive.
+     - A transfer whose valid is high in the first ctrl cycle after the
+       release gets its ready in the next ctrl cycle.
+   * - Both
+     - As above, and owed responses are dropped at a ctrl edge with
+       ``rst_ctrl_n`` low while the core side is in reset.
+     - As above.
+
+No order between the two is required. At power-up, assert both together,
+so that owed responses are dropped, and reset your AXI fabric with them.
+The fabric keeps running through a ctrl-only reset. The full rules are in
+*Isere-SPP interface*, Reset.
+
+
+Scan
+----
+
+The flops are SDFH scan flops, stitched after global placement into eight
+chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` at 1 selects
+shift and also opens every clock gate, including the ctrl gate, so the ctrl
+registers shift on every ``clk_core`` edge and ``clk_ctrl_en`` has no effect
+in shift. Shift runs ``clk_core`` at 10 ns. SDFH has only a QN output, so
+each flop inverts the shifted data, and a chain of odd length delivers its
+input inverted at ``scan_out``. The lockup latch (DLLx1, transparent while
+its clock is low) hands chain 7 from its 101 ctrl registers to the core
+registers, and it does not invert.
+
+.. list-table:: Chains of release-67a4c07 (``make scan-sim`` on the final netlist)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - ``scan_out`` inverted
+   * - 0, 1, 3, 4, 6
+     - 945 each
+     - 0
+     - yes
+   * - 2, 5
+     - 946 each
+     - 0
+     - no
+   * - 7
+     - 946 (101 ctrl, then core)
+     - 1
+     - no
+
+The chains hold 7,563 flops. A full load takes 946 shift cycles. The strip
+starts from the base's stitched netlist, so it has the same chains. The
+chain order is written to ``scan_chains.json`` in the flow's results folder
+(``build/flow/results/asap7/isere_spp/base-eco/``).
+
+
+Port budgets
+------------
+
+The budgets below are the time outside the block, from the constraints of
+each mode and the sign-off limits, which agree. "Inside" is what is left of
+the period for the block, before 30 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 9 11 10 10
+
+   * - Ports
+     - Dir
+     - Clock
+     - Max (ps)
+     - Min (ps)
+     - Inside (ps)
+   * - ``acc_valid``, ``acc_addr``, ``acc_pc``, ``acc_core``, ``acc_hit``,
+       ``acc_prefetched``, ``pf_ready``
+     - in
+     - core
+     - 590
+     - 0
+     - 319
+   * - ``pf_valid``, ``pf_addr``, ``pf_low``, ``pf_core``
+     - out
+     - core
+     - 590
+     - 0
+     - 319
+   * - ``ev_valid``, ``ev_addr``, ``ev_used``
+     - in
+     - core
+     - 410
+     - 0
+     - 499
+   * - ``s_axi_`` inputs (``awvalid``, ``awaddr``, ``awprot``, ``wvalid``,
+       ``wdata``, ``wstrb``, ``bready``, ``arvalid``, ``araddr``,
+       ``arprot``, ``rready``)
+     - in
+     - ctrl
+     - 730
+     - 0
+     - 1,088
+   * - ``s_axi_`` outputs (``awready``, ``wready``, ``bvalid``,
+       ``bresp``, ``arready``, ``rvalid``, ``rdata``, ``rresp``)
+     - out
+     - ctrl
+     - 730
+     - 0
+     - 1,088
+   * - ``clk_ctrl_en``, ``rst_core_n``, ``scan_en``, ``scan_in``
+     - in
+     - core
+     - 591
+     - 0
+     - 318
+   * - ``scan_out``
+     - out
+     - core
+     - 591
+     - 0
+     - 318
+   * - ``rst_ctrl_n``
+     - in
+     - ctrl
+     - 1,182
+     - 0
+     - 636
+   * - every port, shift mode
+     - both
+     - scan
+     - 5,000
+     - 0
+     - 5,000
+
+The inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and the
+outputs to drive 10 fF, in both modes. The uncertainty is 30 ps for setup and
+8 ps for hold. On-chip variation is a 5% derate on cells and wires, and 10%
+on the fakeram macros, whose views are typical only. Functional mode holds
+``scan_en`` at 0.
+
+The minimum of 0 matters on the west inputs. At FF the worst functional hold
+in the block was +1.5 ps, from ``acc_addr[39]`` into its input register
+(signoff, release-67a4c07). Your launch must therefore not change these
+inputs before the mean core arrival in the block. The tightest output was
+``scan_out[5]`` with +7.0 ps of setup at SS. In shift mode the AXI inputs
+still miss the minimum of 0 by up to 68.5 ps (see Status).
+
+
+Power
+-----
+
+The supply pins are on M9 only, as full-height vertical straps that your
+grid connects to. M8 and M9 carry nothing but power, and no signal is
+routed above M7.
+
+.. list-table:: Supply pins of the base abstract, release-67a4c07
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - Pitch
+     - First strap (x)
+     - y
+   * - VSS
+     - M9
+     - 16
+     - 1.6 um
+     - 10.8 um
+     - 2.98 to 4.58 um
+     - 1.071 to 115.029 um
+   * - VDD
+     - M9
+     - 16
+     - 1.6 um
+     - 10.8 um
+     - 5.38 to 6.98 um
+     - 1.071 to 115.029 um
+
+Below the pins the block has M8 straps at the same pitch, M7 straps at
+10.8 um, M5 and M6 straps at 5.4 um, and rails on M1 and M2. Over each
+macro, the number of M5 and M7 straps follows from its current. The strip
+uses the same grid script, so its straps keep their offsets from the west
+core edge.
+
+The block is held to a static drop of 2.5% per rail within its grid,
+measured from ideal supplies at its M9 straps. The drop of your grid up to
+those straps adds to it, so the top's share of the chip's budget per rail
+is that budget less the block's 2.5%.
+
+.. list-table:: Static drop (signoff ``ir``, release-67a4c07)
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Measured
+     - Worst instance
+   * - VDD
+     - 2.5%
+     - 1.17% (8.21 mV)
+     - ``u_signature_table.u_ram.u_macro_clock_buffer``
+   * - VSS
+     - 2.5%
+     - 0.96% (6.74 mV)
+     - ``u_perceptron.u_weights_offset.u_bank0.u_macro``
+
+The drop was analysed at the bench's workload, 107.4 mW at TT, of which
+92.7 mW are the macros. Only static drop was analysed.
+
+
+Hand-off views
+--------------
+
+``make signoff`` ends with ``make views`` on the design after the ECO, which
+writes the views of one revision into ``build/handoff/VARIANT-eco/``
+(``build/handoff/base-eco/`` for the base). You can also run
+``make views VARIANT=base-eco`` on its own once ``make eco`` has run. Plain
+``make views`` takes the flow's design before the ECO and writes
+``build/handoff/base/``, which is not the design that signoff judged. The
+strip's views will go to a folder of its own variant.
+
+.. list-table:: ``build/handoff/base-eco/``
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents and origin
+   * - ``isere_spp.gds``
+     - Layout, the flow's final GDS. The fakeram macros have no layout in
+       the kit and are empty cells.
+   * - ``isere_spp.lef``
+     - Abstract with every pin and the M9 supply straps. It blocks M1 to
+       M9 over the block, so nothing of the top can be routed across it.
+       The obstruction ends at y = 115.529 um, 0.571 um short of the north
+       edge, so keep top wiring out of that strip too.
+   * - ``isere_spp_slow.lib``
+     - Timing model at SS (0.63 V, 100 C)
+   * - ``isere_spp_fast.lib``
+     - Timing model at FF (0.77 V, 0 C)
+   * - ``isere_spp.v``
+     - Final netlist
+   * - ``isere_spp.spef``
+     - Parasitics of the routed design
+   * - ``func.sdc``, ``shift.sdc``
+     - Constraints of functional and scan shift mode
+   * - ``isere_spp_pins.csv``
+     - Pin order (``edge``, ``order``, ``pin``, ``layer``, ``x_um``,
+       ``y_um``), with the centre of each pin shape
+   * - ``isere_spp_macros.csv``
+     - Macro placement (``instance``, ``master``, ``orient``, ``x_um``,
+       ``y_um``), with the lower-left corner of each placed macro
+
+The timing models are written by OpenSTA, one corner per session, because
+with both corners loaded the fast model took the slow corner's clock to
+output. Each session loads the routed database and its SPEF under
+``func.sdc`` with propagated clocks, and drops the port drivers and the
+source latency of the constraints, so that those of the top count
+instead. The abstract and both CSV files
+are written in the slow session. The flow has only a slow and a fast
+corner, so no TT model is written. One SPEF serves every corner, because
+the kit's one set of RC rules does (signoff read 90.88 pF of wire at SS, TT
+and FF).
+
+Note that the timing models carry arcs only for the core-timed ports. The
+ctrl clock is generated inside the block, and the AXI ports,
+``rst_ctrl_n`` and ``scan_in[7]`` (whose chain starts at ctrl registers)
+have a pin capacitance and no arc. ``scan_en`` has none either, since
+functional mode holds it at 0, and neither have ``ev_addr[39:28]``, which
+the block does not read. Time those ports with the netlist and SPEF
+under ``func.sdc``, or hold your side to their budgets. The constraints
+source ``/opt/signoff/sdc.tcl``, which comes with ``signoff``, to find the
+register nearest the mean clock arrival.
+
+The sign-off configuration is not copied into the folder. Take
+``signoff/isere_spp.toml`` and ``signoff/isere_spp.limits.toml`` from the
+same commit as the views.
+
+Figures that rest on the typical-only fakeram views are estimates:
+
+- the timing of paths that touch a macro, including the worst setup path
+  at SS, which starts at the read of ``u_filter_history.u_reject_bank1``
+- the macro power, 92.7 of the 107.4 mW, and with it the static drop
+
+Every port is registered, so no port path passes through a macro.
+
+
+Status
+------
+
+The design is not signed off. In release-67a4c07 ``signoff run`` on the
+base after its ECO ended in ``SIGNOFF FAIL``. Routing, DRC and LVS failed
+only on pending rows left from the run before and passed once those were
+removed. Three checks stay open, and the pending list (``signoff/pending``)
+holds them with these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Open in release-67a4c07
+   * - slack
+     - Setup -68.6 ps in functional mode at SS on 25 endpoints, from macro
+       reads (an estimate). Hold -68.5 ps at SS, -50.1 ps at TT and
+       -43.3 ps at FF in shift mode, on 28 to 30 endpoints from the AXI
+       inputs into the register file. Functional hold is met at every
+       corner.
+   * - clocks
+     - Clock-pin slew up to 95.4 ps at TT (limit 60 ps) on 75 of 7,564
+       register clock pins behind the issue queue's entry gates.
+   * - electrical
+     - One pin over the slew limit at SS, ``u_axi_regs.read_word[8]/SI``
+       at 0.342 ns (limit 0.32 ns), the first register of chain 7.
+
+The following were not run or not measured:
+
+- The strip revision. No run of it is recorded, so its outline, views and
+  sign-off are still to come.
+- A TT timing model, and any timing model of shift mode.
+- DRC on the whole die. The deck ran on 44 of its 216 windows.
+- LVS at device level. The kit has no LVS deck, so the wires of the layout
+  were traced to the pins of the cells.
+- DRC and LVS inside the macros, which have no layout and are taken as
+  their LEF pins.
+- Antennas, which signoff listed as not applicable.
+- Dynamic drop, and the block's drop together with a top grid.

@@ -28,7 +28,7 @@ wiring, much of it on M7.*
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst). Flow runs are recorded in
-[runs/](runs/README.rst).
+[runs/](runs/README.rst), and the notes for chip integration are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
