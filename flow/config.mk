@@ -40,6 +40,7 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/post_pdn.tcl
 export CORE_UTILIZATION_TARGET = 50
+export BASE_UTILIZATION = 50
 export CORE_ASPECT = 1.5
 export WEST_BAND = 47.8
 export EAST_RESERVE = 0.06

@@ -1,12 +1,19 @@
 # Core outline from the scan netlist
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
-# Sum standard-cell and macro area
+# Sum standard-cell and macro area of the scan netlist, which is the block itself in the base. The
+# strip's block arrives stitched and buffered, so it reads the base's scan netlist instead.
+if {[info exists ::env(SCAN_NETLIST_ODB)]} {
+  set scan_db [odb::dbDatabase_create]
+  odb::read_db $scan_db $::env(SCAN_NETLIST_ODB)
+  set scan_block [[$scan_db getChip] getBlock]
+} else {
+  set scan_block [ord::get_db_block]
+}
 set cell_area 0.0
 set macro_area 0.0
-foreach inst [$block getInsts] {
+foreach inst [$scan_block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
@@ -15,11 +22,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+if {[info exists scan_db]} {
+  odb::dbDatabase_destroy $scan_db
+}
 
-# Size the core for the starting utilization, width 1.5 times the height
+# Take the height from the base outline, 1.5 times as wide as high at the base utilization
+set base_area [expr {$cell_area / ($::env(BASE_UTILIZATION) / 100.0) + $macro_area}]
+set height [expr {sqrt($base_area / $::env(CORE_ASPECT))}]
+
+# Size the width for this revision's starting utilization at that height
 set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 set core_area [expr {$cell_area / $utilization + $macro_area}]
-set height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
 set width [expr {$core_area / $height}]
 
 # Snap to whole sites and rows
