@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= base
+OUTLINE = $(if $(filter strip%,$(VARIANT)),strip,base)
 NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 export TMPDIR := /tmp
@@ -29,6 +30,7 @@ floorplan:
 # 3_place.odb, which it copies from the placement before that repair, so the repaired database
 # takes its place (with its own date, so that the tree is not built again when nothing changed).
 PLACED = $(RESULTS)/3_6_place_repair_timing.odb
+ifeq ($(OUTLINE),base)
 place:
 	$(ORFS) place
 	$(ORFS) place_repair_timing
@@ -37,15 +39,38 @@ place:
 # Clock tree, routing and GDS from the placement
 cts: place
 	$(ORFS) cts
+else
+# The strip starts from the base's files, so its stages, routing and GDS included, run without the
+# flow's dependency check, which would synthesize again. Its setup repair skips the moves that the
+# strip may not make.
+place: strip-inputs
+	$(ORFS) do-floorplan
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_placed.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
+	cmp -s $(PLACED) $(RESULTS)/3_place.odb || cp -p $(PLACED) $(RESULTS)/3_place.odb
+
+cts:
+	$(ORFS) do-cts
+endif
 
 # Detailed-route passes, the flow's own limit unless given. The router stops there with what
 # violations remain, and the ECO's route takes the same limit.
 export ROUTE_ITERATIONS
 route: cts
-	$(ORFS) route
+	$(ORFS) $(if $(filter strip,$(OUTLINE)),do-route,route)
 
 gds: route
-	$(ORFS) finish
+	$(ORFS) $(if $(filter strip,$(OUTLINE)),do-finish do-gds,finish)
+
+# Strip revision inputs: the base's synthesized netlist, scan netlist, stitched netlist and chain
+# order, and its floorplan for the pins, from the base's results (STRIP_BASE)
+STRIP_BASE ?= $(FLOW_WORK)/results/asap7/isere_spp/base
+.PHONY: strip-inputs
+strip-inputs:
+	mkdir -p $(RESULTS)
+	cp -p $(addprefix $(STRIP_BASE)/,1_2_yosys.v 1_2_yosys.sdc 1_3_scan.odb 3_3_scan_stitched.v scan_chains.json) $(RESULTS)/
+	cp -p $(STRIP_BASE)/2_1_floorplan.odb $(RESULTS)/base_floorplan.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/strip_netlist.tcl RUN_LOG_NAME_STEM=1_strip_netlist
 
 # Timing ECO on the routed database, as a variant of its own, then its final report and GDS. The flow
 # copies 6_final.sdc from the route's constraints, which the ECO variant does not have, so the ECO's
@@ -117,7 +142,6 @@ ir-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_placed.tcl RUN_LOG_NAME_STEM=3_ir
 
 # Floorplan and scan check on the placed design
-OUTLINE = $(if $(filter strip%,$(VARIANT)),strip,base)
 orfs_var = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 CHECK_ENV = SCAN_ODB=$(RESULTS)/1_3_scan.odb VARIANT=$(OUTLINE) \
 	MIN_ROUTING_LAYER=$(call orfs_var,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call orfs_var,MAX_ROUTING_LAYER)

@@ -96,3 +96,39 @@ export GDS_ALLOW_EMPTY = fakeram.*
 
 # Reports. make timing-place stands in for the stock metrics, which cost half a minute a stage.
 export SKIP_REPORT_METRICS = 1
+
+# Strip revision: the base's stitched scan netlist in a core narrowed to 55% starting utilization
+# at the base's height, with the base's pins (doc/plan.rst, Strip revision). make strip-inputs
+# copies the base's files, and make place VARIANT=strip runs it.
+ifneq ($(filter strip%,$(FLOW_VARIANT)),)
+
+# Floorplan without the scan swap, which the base did, and without the east reserve
+export CORE_UTILIZATION_TARGET = 55
+export EAST_RESERVE = 0
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/outline.tcl
+export SCAN_NETLIST_ODB = $(RESULTS_DIR)/1_3_scan.odb
+export BASE_FLOORPLAN_ODB = $(RESULTS_DIR)/base_floorplan.odb
+
+# The base laid one tie cell per load and buffered the ports, and the netlist keeps both
+export SKIP_REPAIR_TIE_FANOUT = 1
+export DONT_BUFFER_PORTS = 1
+
+# Placement keeps the frozen buffers and leaves the chains as stitched
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/hold_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/release_buffers.tcl
+
+# Repair only resizes and buffers, in every stage:
+#   SKIP_PIN_SWAP, SKIP_GATE_CLONING and SKIP_BUFFER_REMOVAL reach repair_timing at the floorplan,
+#   the tree and the global route, and the project's own repair at placement and before the tree;
+#   REMOVE_ABC_BUFFERS off keeps remove_buffers out of the floorplan;
+#   SWAP_ARITH_OPERATORS empty keeps the adders and multipliers as synthesized (floorplan, resize);
+#   CLUSTER_FLOPS off keeps the flops single (global placement).
+# The flow has no other restructuring step. Global placement calls remove_buffers whenever it is
+# timing-driven, so hold_buffers.tcl marks the buffers dont-touch for it.
+export SKIP_PIN_SWAP = 1
+export SKIP_GATE_CLONING = 1
+export SKIP_BUFFER_REMOVAL = 1
+export REMOVE_ABC_BUFFERS = 0
+export SWAP_ARITH_OPERATORS =
+export CLUSTER_FLOPS = 0
+endif

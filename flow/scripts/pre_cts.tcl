@@ -4,7 +4,11 @@
 # runs on a side branch: the tree then starts from the placement that the floorplan check judged
 puts "pre_cts: setup repair at ideal clocks"
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+set repair_args {}
+append_env_var repair_args SKIP_PIN_SWAP -skip_pin_swap 0
+append_env_var repair_args SKIP_GATE_CLONING -skip_gate_cloning 0
+append_env_var repair_args SKIP_BUFFER_REMOVAL -skip_buffer_removal 0
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) {*}$repair_args
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
