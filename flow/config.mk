@@ -40,7 +40,6 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/post_pdn.tcl
 export CORE_UTILIZATION_TARGET = 50
-export BASE_UTILIZATION = 50
 export CORE_ASPECT = 1.5
 export WEST_BAND = 47.8
 export EAST_RESERVE = 0.06
@@ -102,8 +101,9 @@ export SKIP_REPORT_METRICS = 1
 # copies the base's files, and make place VARIANT=strip runs it.
 ifneq ($(filter strip%,$(FLOW_VARIANT)),)
 
-# Floorplan without the scan swap, which the base did, and without the east reserve
-export CORE_UTILIZATION_TARGET = 55
+# Floorplan without the scan swap, which the base did, and without the east reserve. The outline
+# keeps the base's height and narrows to this starting utilization.
+export STRIP_UTILIZATION = 55
 export EAST_RESERVE = 0
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/outline.tcl
 export SCAN_NETLIST_ODB = $(RESULTS_DIR)/1_3_scan.odb

@@ -26,12 +26,15 @@ if {[info exists scan_db]} {
   odb::dbDatabase_destroy $scan_db
 }
 
-# Take the height from the base outline, 1.5 times as wide as high at the base utilization
-set base_area [expr {$cell_area / ($::env(BASE_UTILIZATION) / 100.0) + $macro_area}]
+# Take the height from the base outline, 1.5 times as wide as high at the base's utilization
+set base_area [expr {$cell_area / ($::env(CORE_UTILIZATION_TARGET) / 100.0) + $macro_area}]
 set height [expr {sqrt($base_area / $::env(CORE_ASPECT))}]
 
-# Size the width for this revision's starting utilization at that height
+# Size the width for the starting utilization at that height, the strip's where it is set
 set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
+if {[info exists ::env(STRIP_UTILIZATION)]} {
+  set utilization [expr {$::env(STRIP_UTILIZATION) / 100.0}]
+}
 set core_area [expr {$cell_area / $utilization + $macro_area}]
 set width [expr {$core_area / $height}]
 
