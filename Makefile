@@ -141,10 +141,12 @@ timing-final:
 ir-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_placed.tcl RUN_LOG_NAME_STEM=3_ir
 
-# Floorplan and scan check on the placed design
+# Floorplan and scan check on the placed design. The strip's pins and chains are checked against the
+# base's.
 orfs_var = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 CHECK_ENV = SCAN_ODB=$(RESULTS)/1_3_scan.odb VARIANT=$(OUTLINE) \
-	MIN_ROUTING_LAYER=$(call orfs_var,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call orfs_var,MAX_ROUTING_LAYER)
+	MIN_ROUTING_LAYER=$(call orfs_var,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call orfs_var,MAX_ROUTING_LAYER) \
+	$(if $(filter strip,$(OUTLINE)),BASE_FLOORPLAN_ODB=$(RESULTS)/base_floorplan.odb SCAN_CHAINS=$(RESULTS)/scan_chains.json)
 CHECK_DIR = $(FLOW_WORK)/checks/$(VARIANT)
 
 .PHONY: west-band
@@ -159,7 +161,8 @@ check-floorplan:
 FLOORPLAN_FAULTS = north_pin:pins:north south_pin_east:pins:sides macro_facing_macro:macros:pins_facing_logic \
 	macro_off_track:macros:pins_on_tracks \
 	cell_in_keepout:macros:keepout plain_flop:scan:flops wire_on_m8:routing:wires \
-	skipped_flop:scan:chains missing_lockup:scan:chains
+	skipped_flop:scan:chains missing_lockup:scan:chains \
+	$(if $(filter strip,$(OUTLINE)),east_pins_swapped:pins:east_order west_pin_moved:pins:base chain_reordered:scan:order)
 test-check-floorplan:
 	mkdir -p $(CHECK_DIR)
 	@for entry in $(FLOORPLAN_FAULTS); do \
@@ -230,11 +233,12 @@ ci:
 ci-function:
 	signoff run signoff/isere_spp.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function -j $(NUM_CORES)
 
+SIGNOFF_CONFIG = $(if $(filter strip,$(OUTLINE)),signoff/isere_spp_strip.toml,signoff/isere_spp.toml)
 ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
-	signoff run signoff/isere_spp.toml -D variant=$(VARIANT) --early $(PLACED) \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(PLACED) \
 	  --out $(SIGNOFF_OUT)/ci-early-$(VARIANT) -j $(NUM_CORES)
 
 # Final design: SLVT share, and the floorplan and scan check on the routed database

@@ -5,14 +5,16 @@ set scan_file $::env(SCAN_ODB)
 set variant $::env(VARIANT)
 
 # Targets by outline revision. The base keeps macros out of the eastern 6%, which the strip gives up.
+# The strip's pins are also held to the base's.
 set targets {
-  base  {utilization 50.0 south_fraction 0.85 east_reserve 0.06}
-  strip {utilization 55.0 south_fraction 0.90 east_reserve 0.0}
+  base  {utilization 50.0 south_fraction 0.85 east_reserve 0.06 base_pins 0}
+  strip {utilization 55.0 south_fraction 0.90 east_reserve 0.0 base_pins 1}
 }
 if {![dict exists $targets $variant]} { error "check_floorplan: unknown variant $variant" }
 set utilization_target [dict get $targets $variant utilization]
 set south_fraction [dict get $targets $variant south_fraction]
 set east_reserve [dict get $targets $variant east_reserve]
+set base_pins [dict get $targets $variant base_pins]
 
 # The outline is snapped to whole rows and sites, which moves the utilization by less than 0.1 points
 set utilization_tolerance 0.5
@@ -207,6 +209,66 @@ report pins:layers [expr {![llength $wrong_layer]}] \
   "horizontal metal west and east, vertical south, none above M7: [join [lrange $wrong_layer 0 4] {, }]"
 report pins:supply [expr {[dict keys $supply_layers] eq "M9"}] "supply pins on [dict keys $supply_layers]"
 
+# Pins against the base: west and south pins in the same shapes on the same layers, east pins in
+# the same order and on the same layers at this outline's east edge
+if {$base_pins} {
+  proc pin_shapes {block} {
+    set shapes {}
+    foreach bterm [$block getBTerms] {
+      if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+      foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+          dict lappend shapes [$bterm getName] [list [[$shape getTechLayer] getName] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    return $shapes
+  }
+  proc east_order {shapes die_right dbu} {
+    set east {}
+    dict for {name boxes} $shapes {
+      lassign [lindex $boxes 0] layer x0 y0 x1 y1
+      if {$die_right - ($x0 + $x1) / 2 <= $dbu / 2} { lappend east [list $name $layer [expr {($y0 + $y1) / 2}]] }
+    }
+    return [lsort -integer -index 2 $east]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set shapes [pin_shapes $block]
+  if {![info exists ::env(BASE_FLOORPLAN_ODB)] || ![file exists $::env(BASE_FLOORPLAN_ODB)]} {
+    report pins:base false "no base database to compare with (BASE_FLOORPLAN_ODB)"
+    report pins:east_order false "no base database to compare with (BASE_FLOORPLAN_ODB)"
+  } else {
+    puts "check_floorplan: reading $::env(BASE_FLOORPLAN_ODB)"
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $::env(BASE_FLOORPLAN_ODB)
+    set base_block [[$base_db getChip] getBlock]
+    set base_right [[$base_block getDieArea] xMax]
+    set base_shapes [pin_shapes $base_block]
+    set base_east [east_order $base_shapes $base_right $dbu]
+    set east [east_order $shapes [$die xMax] $dbu]
+    set east_names [lmap pin $east {lindex $pin 0}]
+
+    # West and south pins exactly as in the base
+    set moved {}
+    dict for {name boxes} $base_shapes {
+      if {$name in [lmap pin $base_east {lindex $pin 0}]} continue
+      if {![dict exists $shapes $name] || [dict get $shapes $name] ne $boxes} { lappend moved $name }
+    }
+    report pins:base [expr {![llength $moved]}] \
+      "[expr {[dict size $base_shapes] - [llength $base_east]}] west and south pins as in the base: [join [lrange $moved 0 4] {, }]"
+
+    # East pins in the base's order and on its layers
+    set wrong {}
+    foreach pin $east base_pin $base_east {
+      if {[lrange $pin 0 1] ne [lrange $base_pin 0 1]} { lappend wrong "[lrange $pin 0 1] for [lrange $base_pin 0 1]" }
+    }
+    report pins:east_order [expr {[llength $east] > 0 && ![llength $wrong]}] \
+      [format "%d east pins at x = %.3f um in the base's order and layers: %s" [llength $east] \
+        [um [$die xMax]] [join [lrange $wrong 0 4] {, }]]
+  }
+}
+
 # Routing layers: the flow's settings and any wire already in the database
 report routing:settings [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"}] \
   "signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
@@ -258,6 +320,7 @@ set on_chain {}
 set chain_faults {}
 set lengths {}
 set lockups 0
+set orders {}
 for {set i 0} {$i < $chain_count} {incr i} {
   set bterm [$block findBTerm "scan_out\[$i\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { lappend chain_faults "scan_out\[$i\] missing"; continue }
@@ -265,6 +328,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
   set length 0
   set next_group ""
   set ended ""
+  set order {}
   while {$ended eq ""} {
     set port_in ""
     foreach term [$net getBTerms] {
@@ -280,6 +344,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
     } elseif {[string match SDFH* $master_name] && [[$driver getMTerm] getName] eq "QN"} {
       if {[dict exists $on_chain [$inst getName]]} { set ended "[$inst getName] a second time"; break }
       dict set on_chain [$inst getName] $i
+      set order [linsert $order 0 [string map {\\ ""} [$inst getName]]]
       set group [clock_group $inst]
       if {$next_group ne "" && $next_group ne $group} {
         lappend chain_faults "chain $i passes from [$inst getName] ($group) to $next_group without a lockup"
@@ -289,6 +354,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
       set net [[$inst findITerm SI] getNet]
     } elseif {[string match DLLx1* $master_name] && [[$driver getMTerm] getName] eq "Q"} {
       incr lockups
+      set order [linsert $order 0 [string map {\\ ""} [$inst getName]]]
       set next_group ""
       set net [[$inst findITerm D] getNet]
     } else {
@@ -298,6 +364,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
   }
   if {$ended ne "scan_in\[$i\]"} { lappend chain_faults "scan_out\[$i\] leads back to $ended, not scan_in\[$i\]" }
   lappend lengths $length
+  dict set orders $i $order
 }
 set off_chain [expr {$flops - [dict size $on_chain]}]
 if {$off_chain} { lappend chain_faults "$off_chain scan flops on no chain" }
@@ -305,6 +372,25 @@ set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::
 if {$spread > 1} { lappend chain_faults "chain lengths differ by $spread" }
 report scan:chains [expr {![llength $chain_faults]}] \
   "$chain_count chains of [join $lengths /] flops, $lockups lockup latches: [join [lrange $chain_faults 0 4] {; }]"
+
+# Scan order: the strip keeps the base's chains cell for cell, as scan_chains.json lists them
+if {$base_pins} {
+  if {![info exists ::env(SCAN_CHAINS)] || ![file exists $::env(SCAN_CHAINS)]} {
+    report scan:order false "no chain order to compare with (SCAN_CHAINS)"
+  } else {
+    set chains_file [open $::env(SCAN_CHAINS)]
+    set chains_text [read $chains_file]
+    close $chains_file
+    set changed {}
+    foreach line [split $chains_text \n] {
+      if {![regexp {"index": (\d+),} $line -> index]} continue
+      set listed [lmap {- name} [regexp -all -inline {"inst": "([^"]+)"} $line] {set name}]
+      if {![dict exists $orders $index] || [dict get $orders $index] ne $listed} { lappend changed $index }
+    }
+    report scan:order [expr {[dict size $orders] == $chain_count && ![llength $changed]}] \
+      "$chain_count chains in the order of $::env(SCAN_CHAINS): [join $changed {, }]"
+  }
+}
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAIL ($failures)"

@@ -21,10 +21,51 @@ proc move_pin {name x y} {
   $pin setPlacementStatus PLACED
 }
 
+proc pin_centre {name} {
+  set shape [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+}
+
 switch $fault {
   north_pin {
     # An output on the north edge
     move_pin pf_valid [expr {[$die xMax] / 2}] [$die yMax]
+  }
+  east_pins_swapped {
+    # Two eviction pins in each other's place on the east edge
+    set valid [pin_centre ev_valid]
+    set used [pin_centre ev_used]
+    move_pin ev_valid {*}$used
+    move_pin ev_used {*}$valid
+  }
+  chain_reordered {
+    # Two neighbouring flops of a chain in each other's place, the chain still whole
+    foreach y_flop [$block getInsts] {
+      if {![string match SDFH* [[$y_flop getMaster] getName]]} continue
+      set x_out [[$y_flop findITerm SI] getNet]
+      set x_driver [$x_out getFirstOutput]
+      if {$x_driver eq "NULL" || [[$x_driver getMTerm] getName] ne "QN"} continue
+      set x_flop [$x_driver getInst]
+      if {[[$x_flop findITerm CLK] getNet] ne [[$y_flop findITerm CLK] getNet]} continue
+      set z_scan ""
+      foreach iterm [[[$y_flop findITerm QN] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { set z_scan $iterm }
+      }
+      if {$z_scan eq ""} continue
+      set x_in [[$x_flop findITerm SI] getNet]
+      set y_out [[$y_flop findITerm QN] getNet]
+      foreach {iterm net} [list [$y_flop findITerm SI] $x_in [$x_flop findITerm SI] $y_out $z_scan $x_out] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts "floorplan_faults: [$y_flop getName] now ahead of [$x_flop getName]"
+      break
+    }
+  }
+  west_pin_moved {
+    # An access pin 1 um north of its frozen place
+    lassign [pin_centre acc_valid] x y
+    move_pin acc_valid $x [expr {$y + $dbu}]
   }
   south_pin_east {
     # A south pin in the eastern 15% of the edge
@@ -81,16 +122,18 @@ switch $fault {
     $encoder end
   }
   skipped_flop {
-    # One scan flop left out of its chain: the next flop reads the scan input of the one skipped
-    foreach inst [$block getInsts] {
-      if {[string match SDFH* [[$inst getMaster] getName]]} break
-    }
-    set skipped_source [[$inst findITerm SI] getNet]
+    # One scan flop left out of its chain: the next flop reads the scan input of the one skipped.
+    # The first flop that drives the next one's SI directly is taken, since repair can buffer a link.
     set follower ""
-    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set follower $iterm }
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { set follower $iterm }
+      }
+      if {$follower ne ""} break
     }
-    if {$follower eq ""} { error "floorplan_faults: [$inst getName] drives no SI directly" }
+    if {$follower eq ""} { error "floorplan_faults: no scan flop drives the next one's SI directly" }
+    set skipped_source [[$inst findITerm SI] getNet]
     $follower disconnect
     $follower connect $skipped_source
   }
