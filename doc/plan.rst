@@ -653,6 +653,15 @@ rounded up to the placement grid, with the west edge the short one. With the
 plan's estimate of 6,500 um\ :sup:`2` of cells and 8,100 um\ :sup:`2` of
 macros this gives 178 by 119 um. The figures of each run are in ``runs/``.
 
+The strip revision keeps that height and narrows the core to 55%::
+
+    width = (A_m + A_c / 0.55) / height
+
+Both revisions read ``A_c`` and ``A_m`` from the base's scan netlist, so the
+frozen netlist's 5,683 um\ :sup:`2` of cells and 8,100 um\ :sup:`2` of
+macros give a 170.9 by 113.9 um core for the base and a 161.8 by 113.9 um
+core for the strip.
+
 Planned size
 ~~~~~~~~~~~~
 
@@ -708,8 +717,8 @@ router found no way into them.
   south-west of the west band, the queue spilled into the west mouth of
   the logic band, and the detailed route stalled there. Their ports then
   have about 130 um to their registers, which the placement's repair
-  buffers. The strip revision takes that area away, so there they need
-  another place.
+  buffers. The strip revision has no such area, and holds them in the
+  east end of the logic band instead (see Strip revision).
 
 Pins
 ~~~~
@@ -908,6 +917,35 @@ layer and move with the edge. Placement, macros and the clock tree are
 redone, and repair only resizes and buffers. The scan chains are stitched
 once, in the base, and the strip starts from that stitched netlist. Both
 revisions ship, and each signs off at its own utilization.
+
+You build the strip from the base's results with ``make place
+VARIANT=strip`` (``STRIP_BASE`` names another base results folder). It
+copies the base's synthesized netlist, scan netlist, stitched netlist, chain
+order and floorplan, and then runs the same floorplan, placement and tree
+scripts as the base with these differences:
+
+- The outline is 161.8 by 113.9 um (see Outline), and the macro rows run to
+  the east edge of the core, since no east reserve is kept. The rows gain
+  about 1.2 um over the base's, which widens their channels a little.
+- Every west and south pin is copied from the base's floorplan, shape, layer
+  and place, ``clk_core`` included. The ``ev_`` pins keep their height and
+  layer and move west with the edge, by 9.072 um.
+- The netlist arrives stitched, with the base's port buffers and its tie
+  cells laid one per load, so the scan swap, the stitching, the port
+  buffering and the tie repair are not run again.
+- Repair skips pin swap, gate cloning and buffer removal in every stage
+  (``flow/config.mk`` lists the settings). Global placement removes every
+  buffer before it starts when it is timing driven, which took out all
+  3,095 buffers of the stitched netlist, the scan-port buffers among them,
+  so the strip marks their nets dont-touch for that step. Marked buffers
+  would stop the placer's own repair, which cannot buffer in front of them.
+- The register file (645 cells, 235 um\ :sup:`2`) is held in the east end
+  of the logic band during global placement, in a region as tall as the
+  band and wide enough for its cells at the placement density (about
+  14 um). The band's west mouth is where the detailed route stalled and
+  the west band is the queue's, and the east end lies nearest the training
+  and eviction logic whose events its counters count. The AXI wires then
+  cross the die, as in the base.
 
 
 RTL freeze

@@ -158,7 +158,10 @@ planted faults, and `signoff run --early` on the placed database. It took 32
 minutes on eight threads from a clean checkout of 63e8e34 with an empty HOME.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make gds`, `make image` (the layout picture),
+`make route`, `make gds`, `make place VARIANT=strip` and
+`make cts VARIANT=strip` (the strip revision from the base's results, which
+`STRIP_BASE` can name; see *Strip revision* in the plan),
+`make image` (the layout picture),
 `make demand-image` (the wire demand picture), `make ir-place` (the drop
 estimate of the placed database), `make eco` (a timing ECO on the routed
 database, as the variant `VARIANT-eco`), `make views` (the hand-off views:
