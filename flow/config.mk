@@ -124,7 +124,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/release_buffers.tcl
 #   SWAP_ARITH_OPERATORS empty keeps the adders and multipliers as synthesized (floorplan, resize);
 #   CLUSTER_FLOPS off keeps the flops single (global placement).
 # The flow has no other restructuring step. Global placement calls remove_buffers whenever it is
-# timing-driven, so hold_buffers.tcl marks the buffers dont-touch for it.
+# timing-driven, so hold_buffers.tcl marks the buffers' nets dont-touch for it.
 export SKIP_PIN_SWAP = 1
 export SKIP_GATE_CLONING = 1
 export SKIP_BUFFER_REMOVAL = 1

@@ -285,3 +285,13 @@ stands beside this file. ``signoff.csv`` holds the figures of the last
      - 0 router violations (flow and ECO); signoff routing, DRC (44 of 216 windows) and LVS pass
      - 39,063
      - 6,332
+   * - `place-strip <place-strip.rst>`_
+     - ea092b1, strip revision from release-67a4c07's base results (four threads)
+     - placement and setup repair, then the clock tree and its repair
+     - -0.07 (placement); -51.55 after the tree
+     - -0.07 (placement); -901.4 after the tree
+     - +1.86 (placement, FF); -123.01 after the tree, the false ``read_word[8]/SI`` endpoint
+     - not run
+     - not run
+     - 35,174 (placement); 38,648 after the tree
+     - 5,831
