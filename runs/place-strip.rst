@@ -194,8 +194,9 @@ lock check was not applicable from this clone's location.
 The base's results were compared with those of the unchanged scripts on
 the same synthesized database: the scan netlist, the floorplan, macro, tap
 and grid databases and the first placement step's database are
-byte-identical, and ``make check-floorplan VARIANT=base`` still passes on
-the base's placement. The floorplan's SDC is not
+byte-identical, and ``make check-floorplan VARIANT=base`` and
+``make test-check-floorplan VARIANT=base`` (nine faults) still pass on the
+base's placement. The floorplan's SDC is not
 compared, because its macro derate lines change order with the process
 environment alone: the unchanged scripts wrote them in another order when
 one environment variable was added, or when the checkout lay in a folder
