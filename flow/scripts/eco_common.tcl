@@ -77,11 +77,11 @@ proc eco_signal_nets {block} {
 # Take up the wires of the given nets and route them again. The router can stop on a pin without an
 # access point (DRT-1231) where kept wires cover it, as on entry_lines[3006]/SI after the corner ECO
 # of release-67a4c07's design. The nets on that pin's cell and on the cells beside it then lose
-# their wires too, and the route starts again, up to four times; after that every net is taken up.
+# their wires too, and the route starts again, up to two times; after that every net is taken up.
 proc eco_route_changed {block nets drc_report} {
   set taken_up [eco_take_up $nets]
   puts "eco_route_changed: wires of $taken_up nets taken up"
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {eco_route $drc_report} message]
     set output [utl::teeStringEnd]
@@ -96,10 +96,10 @@ proc eco_route_changed {block nets drc_report} {
       if {$inst eq "NULL"} { error "eco_route_changed: no instance $inst_name for pin $pin" }
       lappend more {*}[eco_nets_around $block $inst 1.0]
     }
-    if {$attempt == 5} break
+    if {$attempt == 3} break
     puts "eco_route_changed: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; wires of [eco_take_up $more] more nets taken up"
   }
-  puts "eco_route_changed: still stopped after four retries; every net is taken up"
+  puts "eco_route_changed: still stopped after two retries; every net is taken up"
   eco_take_up [eco_signal_nets $block]
   eco_route $drc_report
 }
@@ -122,4 +122,65 @@ proc eco_nets_around {block inst halo} {
     }
   }
   return [lsort -unique $nets]
+}
+
+# Signal nets whose wires on M1 to M3, or whose vias up from M1 and M2, cover the given instances
+# (grown by halo um). A changed cell is legalized into room that kept wires may cross, and those
+# wires then cover its pins' access points.
+proc eco_covering_nets {block insts halo} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {int($halo * $dbu)}]
+  set bin [expr {2 * $dbu}]
+  set boxes [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $area x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend boxes $bx,$by $area
+      }
+    }
+  }
+
+  set nets {}
+  set path_iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set covering 0
+    odb::dbWirePathItr_begin $path_iterator $wire
+    while {!$covering && [odb::dbWirePathItr_getNextPath $path_iterator $path]} {
+      while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[odb::dbShape_isVia $shape]} {
+          set via [odb::dbShape_getTechVia $shape]
+          if {$via eq "NULL"} { set via [odb::dbShape_getVia $shape] }
+          if {$via eq "NULL" || [[$via getBottomLayer] getRoutingLevel] > 2} continue
+        } elseif {[[odb::dbShape_getTechLayer $shape] getRoutingLevel] > 3} {
+          continue
+        }
+        set sx0 [odb::dbShape_xMin $shape]
+        set sy0 [odb::dbShape_yMin $shape]
+        set sx1 [odb::dbShape_xMax $shape]
+        set sy1 [odb::dbShape_yMax $shape]
+        for {set bx [expr {$sx0 / $bin}]} {!$covering && $bx <= $sx1 / $bin} {incr bx} {
+          for {set by [expr {$sy0 / $bin}]} {!$covering && $by <= $sy1 / $bin} {incr by} {
+            if {![dict exists $boxes $bx,$by]} continue
+            foreach area [dict get $boxes $bx,$by] {
+              lassign $area x0 y0 x1 y1
+              if {$sx1 >= $x0 && $sx0 <= $x1 && $sy1 >= $y0 && $sy0 <= $y1} { set covering 1; break }
+            }
+          }
+        }
+        if {$covering} break
+      }
+    }
+    if {$covering} { lappend nets $net }
+  }
+  return $nets
 }

@@ -69,7 +69,10 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
 
 repair_design -verbose
 if {[env_var_equals ECO_SETUP 1]} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
+  set setup_args {}
+  append_env_var setup_args SKIP_PIN_SWAP -skip_pin_swap 0
+  append_env_var setup_args SKIP_GATE_CLONING -skip_gate_cloning 0
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal {*}$setup_args -verbose
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -95,7 +98,9 @@ if {[env_var_equals ECO_ROUTE all]} {
   puts "eco_corner: wires of [eco_take_up [eco_signal_nets $block]] nets taken up"
   eco_route [file rootname $output]_drc.rpt
 } else {
-  eco_route_changed $block [dict values $changed] [file rootname $output]_drc.rpt
+  set covering [eco_covering_nets $block $changed_insts 0.3]
+  puts "eco_corner: [llength $covering] nets have wires over the changed cells"
+  eco_route_changed $block [concat [dict values $changed] $covering] [file rootname $output]_drc.rpt
 }
 
 filler_placement $::env(FILL_CELLS)
