@@ -131,6 +131,30 @@ neighbours' nets does not make a partial route safe. Since a partial route
 cost no less than a whole one in probe c3, ``eco_corner.tcl`` now takes up
 every signal net, as ``eco.tcl`` does.
 
+Probe c5: partial routes on release-67a4c07's ECO design
+-------------------------------------------------------
+
+The same design as c4, at eight threads, with the ECO as committed in
+67587c7: only the nets on the 255 changed cells (643 nets, whose wires the
+global route's incremental update had already removed) were routed again,
+and a stop on a pin without an access point was to take up the nets on
+that pin's cell and on the cells within 1 um of it and start again. The
+repair now used the 20 ps setup margin (181 endpoints, 75 cells resized,
+not all met) and the hold repair put in 115 buffers. The router stopped
+twice, each time on a pin of a net that had not been touched::
+
+    [ERROR DRT-1231] Pin u_issue_queue.entry_lines\[3006\]$_DFF_P_/SI does not have access point
+    eco_route_changed: attempt 1 stopped on 1 pins without access; wires of 116 more nets taken up
+    [ERROR DRT-1231] Pin u_issue_queue.entry_lines\[2643\]$_DFF_P_/SE does not have access point
+    eco_route_changed: attempt 2 stopped on 1 pins without access; wires of 86 more nets taken up
+
+The session survives the error and the route starts again, but each attempt
+took about eight minutes and found a new pin, and the first pass's
+violations rose from 1,988 to 8,145. The changed cells are legalized into
+room that kept wires cross, mostly on M2 and M3 over empty sites, and those
+wires then cover the new pins' access points. The probe was stopped in its
+third attempt.
+
 What the probes show
 --------------------
 
