@@ -110,21 +110,28 @@ eco:
 	  FLOW_VARIANT=$(ECO_VARIANT) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
 	  do-6_report do-gds
 
-# Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics, constraints,
-# pin order and macro placement
-VIEWS_DIR = $(CURDIR)/build/handoff/$(VARIANT)
+# Hand-off views of the signed design: GDS, abstract, a timing model and a parasitics file for each
+# corner (the kit has one set of extraction rules, so the three files hold one extraction), the
+# synthesized and final netlists, constraints by mode, the sign-off configuration, pin order and
+# macro placement
+VIEWS_VARIANT ?= $(VARIANT)-eco
+VIEWS_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(VIEWS_VARIANT)
+VIEWS_DIR = $(CURDIR)/build/handoff/$(VIEWS_VARIANT)
 .PHONY: views
 views:
 	mkdir -p $(VIEWS_DIR)
-	cp constraints/func.sdc $(RESULTS)/7_views.sdc
-	for corner in slow fast; do \
-	  VIEWS_DIR=$(VIEWS_DIR) $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
-	    RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	cp constraints/func.sdc $(VIEWS_RESULTS)/7_views.sdc
+	for corner in slow typ fast; do \
+	  VIEWS_DIR=$(VIEWS_DIR) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    FLOW_VARIANT=$(VIEWS_VARIANT) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	    CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/isere_spp.gds
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/isere_spp.v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/isere_spp.spef
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/isere_spp.gds
+	cp $(VIEWS_RESULTS)/1_2_yosys.v $(VIEWS_DIR)/isere_spp_synth.v
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/isere_spp.v
+	for corner in SS TT FF; do cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/isere_spp_$$corner.spef; done
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	cp signoff/isere_spp.toml signoff/isere_spp.limits.toml $(VIEWS_DIR)/
 
 # Cells and timing of the placed design, into the flow's log folder
 .PHONY: timing-place timing-final ir-place
@@ -293,7 +300,7 @@ signoff:
 	$(MAKE) four-state-sim VARIANT=$(SIGNED) NETLIST=$(SIGNED_RESULTS)/6_final.v || status=1; \
 	$(MAKE) test-scan-sim test-four-state-sim || status=1; \
 	$(MAKE) timing-final VARIANT=$(SIGNED) || status=1; \
-	$(MAKE) views VARIANT=$(SIGNED) || status=1; \
+	$(MAKE) views || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: some step failed, see above"; fi; \
 	exit $$status
 

@@ -163,14 +163,14 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `STRIP_BASE` can name; see *Strip revision* in the plan),
 `make image` (the layout picture),
 `make demand-image` (the wire demand picture), `make ir-place` (the drop
-estimate of the placed database), `make eco` (a timing ECO on the routed
-database, as the variant `VARIANT-eco`), `make views` (the hand-off views:
+estimate of the placed database), `make eco` (the timing ECO on the routed
+database, in rounds of one session a corner that route only what they
+changed, as the variant `VARIANT-eco`), `make views` (the hand-off views:
 GDS, abstract, a timing model for each corner written in a session of its
 own, netlist, parasitics, constraints, pin order and macro placement),
 `make routed-image` (the routed layout picture, from a final DEF),
-`make eco-corners` (a timing ECO with one corner loaded per session, on the
-ECO's design or on `CORNER_INPUT`, as the variant `VARIANT-eco2`; not yet
-run to its end, and not part of `make signoff`),
+`make setup-breakdown` (the failing setup paths of a routed design broken
+into clock, macro, wire and logic delay, checked against signoff's slacks),
 `make check-floorplan`, `make scan-sim`, `make four-state-sim` and
 `make signoff`. The last runs the flow to GDS and the timing ECO, then, on
 the ECO's design (`VARIANT-eco`), `signoff run` on every check in both
