@@ -155,6 +155,23 @@ room that kept wires cross, mostly on M2 and M3 over empty sites, and those
 wires then cover the new pins' access points. The probe was stopped in its
 third attempt.
 
+Probe c5c: the covering nets taken up as well
+--------------------------------------------
+
+The same session with the ECO of e0203d5, at five threads beside another
+route: besides the 643 nets on the changed cells, every net whose M1 to M3
+wires or V1 and V2 vias lie within 0.3 um of a changed cell lost its wires::
+
+    eco_corner: 255 cells changed, 643 nets on them
+    eco_corner: 3708 nets have wires over the changed cells
+    Completing 100% with 21321 violations.
+    [INFO DRT-0267] cpu time = 02:39:02, elapsed time = 00:33:03, memory = 15033.23 (MB), peak = 16510.61 (MB)
+
+The first pass went through without a pin lacking access, where c5 had
+stopped twice before 40%. It cost 2 h 39 min of CPU and left 21,321
+violations, as much as the flow's first pass over every net. The probe was
+stopped at the start of the second pass, to free the cores.
+
 What the probes show
 --------------------
 
