@@ -73,10 +73,11 @@ strip-inputs:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/strip_netlist.tcl RUN_LOG_NAME_STEM=1_strip_netlist
 
 # Timing ECO on the routed database, as a variant of its own, in rounds of one session a corner
-# (flow/scripts/eco_corner.tcl). Each session reads the extraction of the design before it with only
-# its corner loaded, as signoff does, repairs there, routes the nets that it changed and extracts the
-# result. The slow session also splits clock nets over 55 ps at SS and repairs setup, the fast one
-# repairs hold. A round in which neither session changes anything ends the ECO, and so does the
+# (flow/scripts/eco_corner.tcl). Each session reads the round's extraction with only its corner
+# loaded, as signoff does, and repairs there. The slow session splits clock nets over 55 ps at SS
+# and repairs slew, setup and hold; the fast one repairs hold, then routes what both changed and
+# extracts the result, since a route after an ECO costs about a whole detailed route
+# (runs/eco-corner.rst). A round in which neither session changes anything ends the ECO, and so does the
 # third. The flow's final report and GDS then follow on the variant, with the route's constraints.
 ECO_VARIANT = $(VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(ECO_VARIANT)
@@ -96,7 +97,7 @@ eco:
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  echo "make eco: round $$round"; \
 	  ECO_INPUT=$(ECO_RESULTS)/7_eco_$$last.odb ECO_OUTPUT=$(ECO_RESULTS)/7_eco_$${round}_slow.odb \
-	    ECO_SETUP=1 ECO_CLOCK_SLEW=55 $(ECO_CORNER) CORNERS=slow RUN_LOG_NAME_STEM=7_eco_$${round}_slow || exit 1; \
+	    ECO_SETUP=1 ECO_CLOCK_SLEW=55 ECO_ROUTE=none $(ECO_CORNER) CORNERS=slow RUN_LOG_NAME_STEM=7_eco_$${round}_slow || exit 1; \
 	  ECO_INPUT=$(ECO_RESULTS)/7_eco_$${round}_slow.odb ECO_OUTPUT=$(ECO_RESULTS)/7_eco_$$round.odb \
 	    $(ECO_CORNER) CORNERS=fast RUN_LOG_NAME_STEM=7_eco_$${round}_fast || exit 1; \
 	  last=$$round; \

@@ -903,13 +903,17 @@ the design on, and a round in which neither session changes anything ends
 the ECO, as does the third round.
 
 Only the cells that a session changed are legalized, with the others held in
-place, and only the nets on them lose their wires. The global route is
-updated for those nets, and the detailed router routes them among the kept
-wires. Where the router stops on a pin without an access point (DRT-1231,
-as on ``entry_lines[3006]/SI`` in run eco-corner), the nets on that pin's
-cell and on the cells within 1 um of it are taken up as well and the route
-starts again. After four such attempts every net is taken up and routed
-from the guides, which costs a whole detailed route.
+place, and the global route is updated for the nets on them. The slow
+session leaves the detailed route to the fast one, which routes what both
+changed, since a route after an ECO costs about as much as a whole one
+(run eco-corner). The nets on the changed cells lose their wires, and so do
+the nets whose M1 to M3 wires or V1 and V2 vias lie within 0.3 um of a
+changed cell: a cell legalized into room that kept wires cross has its
+pins' access points covered, and the router then stops on them (DRT-1231,
+as on ``entry_lines[3006]/SI`` in run eco-corner). Where it still stops,
+the nets on that pin's cell and on the cells within 1 um of it are taken up
+too and the route starts again. After two such attempts every net is taken
+up and routed from the guides.
 
 Power grid
 ----------

@@ -184,3 +184,28 @@ proc eco_covering_nets {block insts halo} {
   }
   return $nets
 }
+
+# Signal nets with two or more pins and no wires
+proc eco_unrouted_nets {block} {
+  set nets {}
+  foreach net [eco_signal_nets $block] {
+    if {[$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+# The cells that the session before changed and left unrouted, from the list beside its database
+proc eco_arriving_changes {block input} {
+  set list [file rootname $input].changed
+  if {![file exists $list]} { return {} }
+  set insts {}
+  set file [open $list]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { lappend insts $inst }
+  }
+  close $file
+  return $insts
+}

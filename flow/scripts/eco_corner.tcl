@@ -4,7 +4,8 @@
 # timing does, repairs there, routes the nets that it changed and extracts the result for the next
 # session. ECO_INPUT names the database to read, with its extraction beside it (.spef for .odb), and
 # ECO_OUTPUT the database to write. ECO_SETUP = 1 repairs setup before hold, ECO_CLOCK_SLEW splits
-# clock nets slower than that at this corner (ps), and ECO_ROUTE = all routes every net again.
+# clock nets slower than that at this corner (ps), ECO_ROUTE = all routes every net again and
+# ECO_ROUTE = none leaves the route to the next session.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -44,17 +45,19 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
     if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW)} { incr clock_slew_misses }
   }
 }
+source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
+set block [ord::get_db_block]
+set unrouted [eco_unrouted_nets $block]
 set setup_met [expr {![env_var_equals ECO_SETUP 1] || [sta::worst_slack_cmd max] >= 0}]
 if {$setup_met && [sta::worst_slack_cmd min] >= 0 && $clock_slew_misses == 0
-    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && ![llength $unrouted]} {
   puts "eco_corner: nothing to repair at $corner"
   file copy -force $input $output
   file copy -force [file rootname $input].spef [file rootname $output].spef
   exit
 }
-
-source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
-set block [ord::get_db_block]
+puts "eco_corner: [llength $unrouted] nets arrive unrouted"
 set before [eco_snapshot $block]
 
 remove_fillers
@@ -84,21 +87,34 @@ lassign [eco_changed $block $before] changed_insts changed
 dict for {name net} $extra_nets { dict set changed $name $net }
 
 # A corner with nothing repaired passes the design on as it is
-if {![llength $changed_insts] && ![dict size $changed]} {
+if {![llength $changed_insts] && ![dict size $changed] && ![llength $unrouted]} {
   puts "eco_corner: nothing changed at $corner"
   file copy -force $input $output
   file copy -force [file rootname $input].spef [file rootname $output].spef
   exit
 }
 global_route -end_incremental
-
-# Route the changed nets again, or every net with ECO_ROUTE = all
 puts "eco_corner: [llength $changed_insts] cells changed, [dict size $changed] nets on them"
+
+# Leave the route to the next session with ECO_ROUTE = none. Its timing then reads this session's
+# input extraction, and the new nets have no wires in it.
+if {[env_var_equals ECO_ROUTE none]} {
+  orfs_write_db $output
+  file copy -force [file rootname $input].spef [file rootname $output].spef
+  set file [open [file rootname $output].changed w]
+  foreach inst [concat [eco_arriving_changes $block $input] $changed_insts] { puts $file [$inst getName] }
+  close $file
+  puts "eco_corner: route left to the next session"
+  exit
+}
+
+# Route the changed and unrouted nets again, or every net with ECO_ROUTE = all
 if {[env_var_equals ECO_ROUTE all]} {
   puts "eco_corner: wires of [eco_take_up [eco_signal_nets $block]] nets taken up"
   eco_route [file rootname $output]_drc.rpt
 } else {
-  set covering [eco_covering_nets $block $changed_insts 0.3]
+  set cells [concat [eco_arriving_changes $block $input] $changed_insts]
+  set covering [eco_covering_nets $block [lsort -unique $cells] 0.3]
   puts "eco_corner: [llength $covering] nets have wires over the changed cells"
   eco_route_changed $block [concat [dict values $changed] $covering] [file rootname $output]_drc.rpt
 }
