@@ -295,3 +295,38 @@ stands beside this file. ``signoff.csv`` holds the figures of the last
      - not run
      - 35,174 (placement); 38,648 after the tree
      - 5,831
+
+   * - `setup-67a4c07 <setup-67a4c07.rst>`_
+     - 5c66419 (``make setup-breakdown``), on release-67a4c07's ECO design
+     - one-corner timing of the signed design, SS and FF
+     - -68.6 (SS, as signoff)
+     - -516.8 (SS, as signoff)
+     - +10.3 (SS), +1.5 (FF), func
+     - not run
+     - not run
+     - 39,063
+     - 6,332
+   * - `closure-67587c7 <closure-67587c7.rst>`_
+     - 67587c7 to c7bae71, on release-67a4c07's placement (six threads for the tree, ten for the routes)
+     - tree, route, one ECO round and ``signoff run``
+     - -36.9 after the tree (two-corner estimate); -40.6 on the route (SS, one corner)
+     - -36.9 after the tree; -188.1 on the route
+     - -68.2 on the route (SS, shift form)
+     - 0 (2 extra iterations)
+     - 0 after the eighth pass (flow route)
+     - 38,773 after the tree
+     - not read
+
+Floorplan history
+-----------------
+
+The floorplan gives the 96-entry issue queue a 47.8 um west band. With the
+first 30 um band half of the queue spread into the logic band between the
+macro rows, whose horizontal tracks its buses then overflowed
+(`route-2 <route-2.rst>`_). The wider band is paid for by the macro
+channels, which shrink towards 3.1 um and hold no cells below 5 um
+(`floorplan-w48 <floorplan-w48.rst>`_). The macros are moved onto the
+routing tracks, since their off-track pins stopped the first detailed route
+(`route-w48c <route-w48c.rst>`_), and the core's M5 straps stand 5.4 um
+apart, since the via stacks under straps 2.7 um apart left the band's west
+mouth a few tracks short (`release-86e438a <release-86e438a.rst>`_).

@@ -1,0 +1,120 @@
+closure-67587c7: the tree stage and the ECO rounds on release-67a4c07's placement
+================================================================================
+
+Release-67a4c07 ended with four open classes at signoff: setup -68.6 ps in
+func mode at SS on 25 endpoints, hold -68.5 ps in shift mode on AXI inputs,
+clock-pin slew up to 95.4 ps at TT behind the issue queue's entry gates,
+and one pin over the slew limit (``u_axi_regs.read_word[8]/SI``, 0.342 ns).
+This run takes that run's placement (the same synthesized netlist and
+placement, which every clean run of the frozen RTL reproduces) through the
+tree stage, the route, the ECO and signoff with the scripts of 67587c7, at
+six threads for the tree and ten for the route.
+
+Causes and fixes at the tree stage
+----------------------------------
+
+The setup breakdown of release-67a4c07 (`setup-67a4c07 <setup-67a4c07.rst>`_)
+put twelve of the 25 misses on reads of the reject table's second bank,
+whose clock arrived 52 ps after the registers that its reads feed, while its
+own input paths had 304 ps to spare. The tree stage now feeds each macro's
+clock buffer from a net one to three levels higher in its branch, by the
+split of its read and input slack::
+
+    advance_macro_clocks: u_filter_history.u_reject_bank1.u_macro out -45.5 in 313.2 ps setup, clock fed from clknet_0_clk_core_regs, 3 levels up
+    advance_macro_clocks: u_pattern_table.u_bank0.u_macro out -2.7 in -91.1 ps setup, clock fed from clknet_5_13_0_clk_core_regs, 0 levels up
+    advance_macro_clocks: 11 macros clocked earlier
+
+The pattern table's banks stay where they are: their input paths (the
+lookahead loop back into the address) are the shorter side.
+
+The entry gates' leaves were split where the tree's estimate read over
+40 ps of clock-pin slew at SS. On release-67a4c07 the routed slew at SS was
+up to 1.6 times that estimate on the entry leaves (median 1.12), and every
+leaf over 55 ps routed had an estimate over 36.8 ps::
+
+    split_clock_nets: 185 clock nets over 40 ps; 185 split, 0 drivers moved
+    split_clock_nets: 19 clock nets over 40 ps; 19 split, 0 drivers moved
+    split_clock_nets: 3 clock nets over 40 ps; 3 split, 0 drivers moved
+
+The gate balance then ran until the ctrl gate's feeding chain was empty.
+Each buffer taken off left a longer unbuffered wire, so the ctrl branch
+stayed later than the step measured::
+
+    balance_clock_gates: u_ctrl_clock_gate.u_icg +51.1 ps late, 1 buffers taken off, +1.6 ps left
+    balance_clock_gates: pass 5, ungated registers at 296.0 ps
+    balance_clock_gates: u_ctrl_clock_gate.u_icg +35.9 ps late, 0 buffers taken off, +35.9 ps left
+    split_clock_nets: 1 clock nets over 40 ps; 0 split, 1 drivers moved
+
+The one driver moved is the last long hop ahead of the ctrl gate, 110 um
+from the core tree's root, whose routed slew was 91.8 ps at SS in
+release-67a4c07. Signal nets were repaired with a 20% slew margin (31
+buffers on 21 nets), and setup with a 20 ps margin.
+
+==========================================  ==================  ==================
+After the tree's repair (two-corner, est.)  release-67a4c07     this run
+==========================================  ==================  ==================
+Setup WNS, TNS (ps)                         -45.5, -308.0       -36.9, -36.9
+Setup endpoints left                        (many)              1
+Hold WNS (ps)                               -148.8              -114.1
+Cells                                       38,764              38,773
+Mean insertion, core and ctrl, SS (ps)      296.8, 332.0        305.7, 326.5
+Core port registers from the mean, SS (ps)  -8.2 to +20.3       -5.7 to +38.7
+==========================================  ==================  ==================
+
+The one setup endpoint left is ``scan_in[7]`` into ``read_word[8]/SI``,
+which the two-corner session also reads as -164.9 ps of hold: the corners
+mix on the ctrl clock's source path there (plan, Routing), and the ECO's
+one-corner sessions judge it. The net's slew at its SI pin is 111 ps in the
+estimate after the margin's repair.
+
+The core port registers now spread to +38.7 ps from the mean at SS
+(``u_evict_in.ev0_used``), against signoff's window of 45.45 ps: the macro
+buffers hung on higher nets load those nets with long wires, which delays
+the registers below them.
+
+Route
+-----
+
+The global route converged in 2 extra iterations with no overflow (540,407
+um). The detailed route at ten threads, beside probes and CI on the same
+machine, reached no violation after its eighth pass in 1 h 19 min (peak
+19.2 GB), 462,728 um of wire:
+
+======  ==========  ================
+Pass    this run    release-67a4c07
+======  ==========  ================
+0       14,172      18,930
+1       4,329       4,260
+2       4,079       3,639
+3       140         87
+4       4           6
+5       2           6
+6       2           0
+7       0
+======  ==========  ================
+
+ECO
+---
+
+``make eco`` ran one round (the run's own limit; the committed default is
+three). The slow session read the route's extraction with only SS loaded,
+as signoff does::
+
+    eco_corner: before at slow
+    worst slack max -40.56
+    tns max -188.14
+    worst slack min -68.15
+    tns min -921.33
+
+It split 4 clock nets over 55 ps, put 7 buffers on 6 nets over the slew
+limit (among them the scan enable of the entry gates, 497.9 ps at their SE
+pins), repaired 199 setup endpoints to the 20 ps margin (128 cells resized,
+105 of them to a faster threshold voltage, and 6 pin swaps), and put 43 hold
+buffers on the AXI inputs and scan paths. It left those 169 changed cells
+unrouted for the fast session, which read the same extraction at FF
+(-18.9 ps of hold, the AXI input ``write_word[9]``) and put in 191 hold
+buffers, 140 of them on scan inputs in the west band between 0 and the
+5 ps margin. The route then took up the 382 nets on the fast session's
+cells, the 535 that arrived unrouted, and 5,042 nets whose low wires cover
+a changed cell. Its first pass left 21,990 violations in 20 minutes, as
+many as a whole first pass.

@@ -9,21 +9,12 @@ lines and evictions of unused prefetched lines train the filter. It is one flat
 block in ASAP7 at 1.1 GHz with 17 SRAM macros, handed to chip integration in a
 base and a strip outline.
 
-![Placed base layout: macros in a north and a south row, the issue queue in the west band](doc/images/isere_spp_place.png)
-
-*The placed base layout of run release-45f8dde (`make image`, drawn by
-`flow/scripts/layout_image.py`): 17 macros in a north and a south row, the
-issue queue and the access registers in the 47.8 um west band, cells in blue,
-M9 straps in red. West is left.*
-
 ![Routed base layout: signal wires by layer over the macros](doc/images/isere_spp_routed.png)
 
 *The routed base layout of run release-67a4c07 after its ECO
-(`make routed-image VARIANT=base-eco`, drawn by
-`flow/scripts/layout_image.py` from the final DEF): macros in grey, signal
-wires on M2 (green), M3 (pink), M4 (blue), M5 (orange), M6 (violet) and
-M7 (red), supply wiring left out. The west band carries the densest
-wiring, much of it on M7.*
+(`make routed-image VARIANT=base-eco`): macros in grey, signal wires on M2
+(green), M3 (pink), M4 (blue), M5 (orange), M6 (violet) and M7 (red). West
+is left.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -32,60 +23,25 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the bench
-are complete at full size, and the RTL is frozen. `make signoff` runs in one
-go from a clean checkout: the flow stitches the scan chains, builds and
-balances the clock tree, repairs timing after it, routes globally with no
-overflow and in detail with no violation left, runs a timing ECO, routes
-again to no violation, and writes a GDS and the hand-off views. Every open
-item is listed in [signoff/pending](signoff/pending).
+The design is **not signed off**. The RTL, the reference model and the
+testbench are complete at full size, and the RTL is frozen. `make signoff`
+runs in one go from a clean checkout, from synthesis to the hand-off views.
+Its last full pass is [release-67a4c07](runs/release-67a4c07.rst) (4 h 7 min
+at 14 threads). The closure work since then is recorded in
+[closure-67587c7](runs/closure-67587c7.rst), a run of the new tree stage,
+route and ECO on that release's placement, which is not a clean
+`make signoff`. The strip revision runs through its clock tree
+([place-strip](runs/place-strip.rst)) and is not routed. Every open item
+stands in [signoff/pending](signoff/pending).
 
-The latest full pass is run [release-67a4c07](runs/release-67a4c07.rst):
-one `make signoff` from a clean checkout of 67a4c07 with an empty HOME,
-with the detailed route run to the end (4 h 7 min at 14 threads).
-The route went from 18,930 violations after its first pass to none after
-its seventh, and the ECO's route again to none. In `signoff run` on the
-ECO's design every item of routing, DRC (on the 44 windows of 216 that the
-deck ran) and LVS passed, and the three checks failed only on their pending
-rows from the run before, which are removed; `signoff run --only
-routing,drc,lvs,slack,clocks,electrical` on the same design then passed the
-first three. Design, bench, coverage, mutants, gatesim (all twelve runs
-on the final netlist), equiv, rtl, structure, crossings, size, placement,
-macros, grid, corners, parasitics, power (107.4 mW), ir (1.17%), sdc,
-constrained, exceptions and goals passed. Open: setup -68.6 ps at SS on
-macro-read paths, hold -68.5 ps in shift mode on AXI inputs, clock-pin
-slew 95.4 ps at TT on 75 pins behind the entry gates, and one pin over the
-slew limit. Func hold is met at every corner.
+Closed at release-67a4c07: routing, DRC and LVS with no violation, equivalence
+of the final netlist to the RTL, the gate-level runs, coverage and mutants,
+power and static drop, the floorplan and scan checks, and hold in func mode
+at every corner.
 
-What holds the design back now is timing after the route. The ECO repairs
-on the first route's parasitics in a session with both corners loaded, and
-then routes every net again, so signoff reads wires that its repair never
-saw; and in that session the timer mixes the corners on the ctrl clock's
-source path ([release-0b159c6](runs/release-0b159c6.rst)), so the
-shift-mode hold of the AXI inputs cannot be seen there. A corner ECO
-(`make eco-corners`) repairs with one corner per session on the routed
-design's own extraction; its probes read setup and that hold within 1.3 ps
-of signoff and cleared both before the route, but its route costs as much
-as the flow's and none has ended yet ([eco-corner](runs/eco-corner.rst)).
-
-The floorplan gives the 96-entry issue queue a 47.8 um west band. With the
-first 30 um band half of the queue spread into the logic band between the
-macro rows, whose horizontal tracks its buses then overflowed
-([route-2](runs/route-2.rst)). The wider band is paid for by the macro
-channels, which shrink towards 3.1 um and hold no cells below 5 um
-([floorplan-w48](runs/floorplan-w48.rst)). The macros are moved onto the
-routing tracks, since their off-track pins stopped the first detailed route
-([route-w48c](runs/route-w48c.rst)), and the core's M5 straps stand 5.4 um
-apart, since the via stacks under straps 2.7 um apart left the band's west
-mouth a few tracks short ([release-86e438a](runs/release-86e438a.rst)).
-
-![Horizontal wire demand of the clock-tree database over its layout](doc/images/isere_spp_demand.png)
-
-*The clock-tree database of run w48c with its horizontal wire demand
-(`make demand-image`): orange bins need over 75% of the horizontal tracks of
-M2, M4 and M6, red bins would need more than all of them. The busiest bins
-lie at the west mouth of the logic band, where the west band's traffic turns
-east and where the global route's last overflow sat.*
+Open: setup in func mode at SS, hold in shift mode on the AXI inputs,
+clock-pin slew behind the issue queue's entry gates and one pin over the
+slew limit (figures below), and the strip revision.
 
 | Target | Specification | Measured | Commit, run |
 | --- | --- | --- | --- |
@@ -104,12 +60,6 @@ east and where the global route's last overflow sat.*
 | Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` and signoff `routing`, which pass on the routed database | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
 | Hold | no violation at FF | signoff after the ECO: func met at every corner (+10.3, +7.5 and +1.5 ps at SS, TT and FF); shift mode -68.5 ps at SS and -43.3 ps at FF on AXI inputs into the register file | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
 | Routing, DRC, LVS | no violation | global route with no overflow; detailed route to no violation in 7 passes, the ECO's route again to none, 459,331 um of wire; signoff routing, DRC and LVS pass (the DRC deck on 44 of 216 windows; the kit has no LVS deck, so wires are traced to the cells' pins) | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-
-The plan sizes the design at about 35,000 placed cells with the issue queue
-at its largest accepted depth of 96 entries (plan, Planned size): the
-requirements' figure of about 50,000 was an estimate made before synthesis.
-release-67a4c07 placed 35,005 cells, and 39,063 once the clock tree, its hold
-repair and the ECO are in. Nothing was added and nothing was cut.
 
 ## Verification
 
