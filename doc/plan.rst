@@ -727,7 +727,8 @@ Pins
 the northern half. ``ev_`` pins are on the east edge. Every other pin is on
 the south edge, west of 85% of the base width, which is 90% of the strip
 revision's width, since south pins are frozen when the east edge moves.
-``clk_core`` enters in the middle of the south edge. The north edge carries
+``clk_core`` enters the south edge near its middle, in the south macro
+row's channel nearest it (95.4 um of the 173.0 um die). The north edge carries
 no signal pin. Signals use M2 to M7.
 
 
@@ -761,7 +762,7 @@ which also opens every clock gate, and runs ``clk_core`` at 100 MHz.
 Clock tree
 ----------
 
-``clk_core`` enters in the middle of the south edge. The flow's tree builder
+``clk_core`` enters near the middle of the south edge. The flow's tree builder
 builds the ``core`` tree and a tree behind each clock gate: the ``ctrl`` gate
 and the issue queue's 96 entry gates. The trees use LVT buffers of drive 4 to
 12, are estimated with M5's resistance and are routed on M4 to M7.
@@ -929,7 +930,10 @@ W/mm\ :sup:`2`, or 2.9 mA per rail at 0.7 V, against about 2 W/mm\ :sup:`2`
 for the macros' mean over the core. The straps and vias over each macro are
 therefore sized from that macro's own current, and the core grid from the
 workload's standard-cell power on top. The drop is analysed on the placed
-database before routing, and again at sign-off.
+database before routing, and again at sign-off. Note that signoff's power
+analysis takes the macros' power from their Liberty views instead, and read
+92.7 of the 107.4 mW in the macros (run release-67a4c07), so its drop figure
+covers more macro current than the 40 mW that the grid was sized for.
 
 
 Strip revision

@@ -104,38 +104,27 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/isere_spp.toml --only lock,design,bench,mutants,coverage`
 (the twelve bench runs on the RTL, the mutation check and coverage), then the flow
 through placement (`make place`), the floorplan and scan check with its nine
-planted faults, and `signoff run --early` on the placed database. It took 32
-minutes on eight threads from a clean checkout of 63e8e34 with an empty HOME.
+planted faults, and `signoff run --early` on the placed database. It took 38
+minutes on four threads, beside other runs, from a clean checkout of e5c8434
+with an empty HOME. A first try of that checkout stopped in the mutation
+check, whose bench script could not be started while the machine was loaded
+(`prlimit: ... Text file busy`, a fault of the run, not of the design); the
+second passed.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make gds`, `make place VARIANT=strip` and
-`make cts VARIANT=strip` (the strip revision from the base's results, which
-`STRIP_BASE` can name; see *Strip revision* in the plan),
-`make image` (the layout picture),
-`make demand-image` (the wire demand picture), `make ir-place` (the drop
-estimate of the placed database), `make eco` (the timing ECO on the routed
-database, in rounds of one session a corner that route only what they
-changed, as the variant `VARIANT-eco`), `make views` (the hand-off views:
-GDS, abstract, a timing model for each corner written in a session of its
-own, netlist, parasitics, constraints, pin order and macro placement),
-`make routed-image` (the routed layout picture, from a final DEF),
-`make setup-breakdown` (the failing setup paths of a routed design broken
-into clock, macro, wire and logic delay, checked against signoff's slacks),
-`make check-floorplan`, `make scan-sim`, `make four-state-sim` and
-`make signoff`. The last runs the flow to GDS and the timing ECO, then, on
-the ECO's design (`VARIANT-eco`), `signoff run` on every check in both
-modes, the final checks (`scripts/check_final.tcl`, the floorplan and scan
-check on the routed database), both simulations on the final netlist,
-`make timing-final` (timing of the routed database with the flow's
-extraction) and `make views`, and fails if any step fails. Build results go
-to `build/`, which can be a link to a cache folder. `make drc-map` draws the
-detailed router's violations per 10 um bin from its report, and
-`make worst-paths` lists the worst setup and hold path of each mode and
-corner from a signoff run's timing reports. `ROUTE_ITERATIONS=N` ends the
-detailed route after N passes, in the flow and in the ECO; unset, the flow's
-own limit holds. `make signoff` ran every step in one invocation on
-release-67a4c07 (4 h 7 min at 14 threads, the routes run to the end), and
-failed on the signoff verdict alone.
+Other targets:
+
+| Target | What it does |
+| --- | --- |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow's stages for `VARIANT` (base, or `strip` from the base's results, which `STRIP_BASE` can name) |
+| `make eco` | the timing ECO on the routed database, in rounds of one session a corner, as `VARIANT-eco` |
+| `make signoff` | the flow to GDS, the ECO, `signoff run` on every check of the ECO's design, the final checks, both simulations on the final netlist, `make timing-final` and `make views`; it fails if any step fails |
+| `make views` | the hand-off views of the signed design: GDS, abstract, timing models for SS, TT and FF, netlists, parasitics, constraints, sign-off configuration, pin order and macro placement |
+| `make check-floorplan`, `check-final`, `scan-sim`, `four-state-sim` | the project's own checks, each with its planted faults (`test-` targets) |
+| `make setup-breakdown` | the failing setup paths of a routed design broken into clock, macro, wire and logic delay, checked against signoff's slacks |
+| `make image`, `routed-image`, `demand-image`, `drc-map`, `worst-paths`, `ir-place`, `timing-place` | pictures and short reports |
+
+`ROUTE_ITERATIONS=N` ends the detailed route after N passes. Build results go
+to `build/`, which can be a link to a cache folder.
 
 ## Layout of the repository
 
