@@ -72,6 +72,35 @@ The core port registers now spread to +38.7 ps from the mean at SS
 buffers hung on higher nets load those nets with long wires, which delays
 the registers below them.
 
+The ctrl branch measured in the tree's two-corner session
+----------------------------------------------------------
+
+The route of this run read the ctrl registers 95.5 ps after the core
+registers' mean at SS and 58.4 ps at FF (one-corner sessions on the flow's
+extraction, ``mean_clock_arrival``), where the tree had reported 20.8 ps.
+One-corner sessions on the tree's own database, with its estimated wires,
+read the same lead, so the estimate was not at fault: in the tree's
+two-corner session the ctrl clock's source latency came from one corner for
+both, and the gate's output read 252.8 ps at both corners while its input
+read 287.0 ps at the slow one. The gate balance now deletes the generated
+clocks while it measures, so that the ctrl registers take the core clock
+through their gate as the entry gates' registers do, and the constraints
+are read again afterwards. A second tree on the same placement (3e6b272,
+four threads) took 13 buffers off the ctrl gate's chain where the first took
+10, and stopped 22.2 ps late, where the next buffer would have overshot:
+
+============================================  ==============  ==============
+Ctrl mean less core mean, tree's estimate (ps)  67587c7         3e6b272
+============================================  ==============  ==============
+SS, one corner loaded                         +96.7           +26.9
+FF, one corner loaded                         +61.8           +24.1
+Two-corner session (port clocks report)       +20.8           (not used)
+Setup after the tree's repair (two-corner)    -36.9           -31.7
+Hold after the tree's repair (two-corner)     -114.1          -47.9
+============================================  ==============  ==============
+
+The second tree was not routed in this session.
+
 Route
 -----
 
