@@ -147,3 +147,42 @@ buffers, 140 of them on scan inputs in the west band between 0 and the
 cells, the 535 that arrived unrouted, and 5,042 nets whose low wires cover
 a changed cell. Its first pass left 21,990 violations in 20 minutes, as
 many as a whole first pass.
+
+signoff on the flow's route
+---------------------------
+
+``signoff run --only slack,clocks,electrical`` on the flow's routed design,
+before its ECO (``-D variant=base``), at four threads:
+
+- clocks: every item passes. Clock-pin slew is 51.7 ps at TT on
+  ``entry_lines[3580]/CLK`` (limit 60 ps; release-67a4c07 read 95.4 ps),
+  the core port registers lie within 23.5 ps of the mean at SS (window
+  45.45 ps), and the clock skew is 143.0 ps (152.7 ps). The check failed
+  only on its pending row, which is removed.
+- slack: setup -40.6 ps in func at SS on 17 endpoints (TNS -188.1 ps), the
+  worst ``issue_line[35]`` into ``full_drop_seen``, then ``head_moved`` into
+  ``staged_line``, ``cfg_la_thresh[2]`` into ``cache_data`` and
+  ``rst_ctrl_n`` into the register file. No path from a macro read misses.
+  TT and FF setup pass (+81.8 and +125.1 ps). Hold misses by 68.6 ps in
+  shift at SS on the AXI inputs (the ctrl mean 95.5 ps after the core mean),
+  and by 5.6, 7.1 and 13.9 ps in func at SS, TT and FF on scan inputs in
+  the west band.
+- electrical: ``read_word[8]/SI`` is under the limit now, but 51 pins at SS
+  are over it: the scan enable pins of the entry clock gates, 60 loads on
+  one net driven by a BUFx5 from the placement's repair, up to 0.498 ns.
+  The tree's repair with its 20% margin did not see it in its estimate.
+
+=========================================  ================  ================
+signoff (ps)                                release-67a4c07   this run, route
+=========================================  ================  ================
+Setup, func, SS                             -55.2 (route)     -40.6
+Setup endpoints missing, func, SS           (not read)        17
+Clock-pin slew, TT                          95.4              51.7
+Core port registers from the mean, SS       19.9              23.5
+Clock skew                                  152.7             143.0
+Pins over the slew limit, SS                1                 51
+=========================================  ================  ================
+
+release-67a4c07's route was not put through signoff; its -55.2 ps is the
+one-corner session's figure, which matched signoff to the picosecond on
+its ECO design.
