@@ -202,13 +202,34 @@ environment alone: the unchanged scripts wrote them in another order when
 one environment variable was added, or when the checkout lay in a folder
 of another name.
 
+The tree with the closure scripts
+--------------------------------
+
+After the strip branch joined main, its tree was built again from the same
+placement with the scripts of c7bae71 (clock leaves split at 40 ps, macros
+clocked earlier by their slack, 20 ps setup margin, 20% slew margin), at
+four threads::
+
+    split_clock_nets: 198 clock nets over 40 ps; 198 split, 0 drivers moved
+    advance_macro_clocks: 6 macros clocked earlier
+    post_cts: after repair
+    worst slack max -64.96
+    tns max -1318.48
+    worst slack min -130.83
+    port clocks: core slow: mean insertion 301.6 ps over 7462 registers; 205 port registers from -30.8 to +26.6 ps of it, worst u_issue_queue.pf_valid$_SDFF_PN0_/CLK
+
+Setup came out 13.4 ps worse than with the earlier scripts (-51.55 ps), on
+39,007 cells with 1,516 hold buffers. Its paths were not read in this
+session. That tree used the gate balance of c7bae71, before the generated
+clocks were deleted for its measurement (3e6b272).
+
 Not run or not checked
 ----------------------
 
 - The route, the ECO and ``signoff run`` on the strip, so the ``[frozen]``
   table and the die-area goal of ``signoff/isere_spp_strip.toml`` have not
-  been judged yet. The ECO scripts were not changed, and their repair still
-  swaps pins and clones gates.
+  been judged yet. The ECO's setup repair now takes the strip's
+  ``SKIP_PIN_SWAP`` and ``SKIP_GATE_CLONING`` (e0203d5).
 - ``make route`` and ``make gds`` for the strip (``do-route``,
   ``do-finish do-gds``) have not been run.
 - The base's flow from global placement on was not run again with these

@@ -37,29 +37,40 @@ stands in [signoff/pending](signoff/pending).
 Closed at release-67a4c07: routing, DRC and LVS with no violation, equivalence
 of the final netlist to the RTL, the gate-level runs, coverage and mutants,
 power and static drop, the floorplan and scan checks, and hold in func mode
-at every corner.
+at every corner. Closed since, on the closure run's route: the clock-pin
+slew behind the entry gates (51.7 ps at TT) with every clocks item, the slew
+of `read_word[8]/SI`, and the setup misses of the macro reads.
 
-Open: setup in func mode at SS, hold in shift mode on the AXI inputs,
-clock-pin slew behind the issue queue's entry gates and one pin over the
-slew limit (figures below), and the strip revision.
+Open: setup in func mode at SS (-40.6 ps on the closure route before its
+ECO, on issue-queue and ctrl paths), hold in shift mode on the AXI inputs
+(-68.6 ps at SS), the slew of the entry gates' scan enable net (0.498 ns), and
+the strip revision from its clock tree on. The ECO's one-corner sessions
+repaired the first three on the closure run's route; its route had not ended
+when this was written.
 
-| Target | Specification | Measured | Commit, run |
-| --- | --- | --- | --- |
-| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | signoff after the ECO: -68.6 ps in func at SS on 25 endpoints, from macro reads (typical-only macro model, an estimate); +75.6 ps at TT, +119.0 ps at FF | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-| Clock tree | balanced, port registers near the mean | signoff: port registers within their window at every corner (core at most 19.9 ps from the mean at SS), skew 152.7 ps; clock-pin slew up to 95.4 ps at TT on 75 of 7,564 pins behind the entry gates, over signoff's 60 ps for ASAP7 | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 1 lockup latch, on the routed database (`make check-final`); `make scan-sim` passes on the final netlist (1,010 cycles) | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-| Accesses per cycle | at least 0.5 | 0.5 | 04fee75, bench `+test=workload` |
-| Evaluations per access | at least 2.0 | 2.0 | 04fee75, bench `+test=workload` |
-| Latency, access to first prefetch | at most 12 cycles | 11 cycles | 04fee75, bench `+test=latency` |
-| Cells | about 35,000 placed at `QUEUE_DEPTH` 96 (plan, Planned size; the requirements' 50,000 was an estimate) | 35,005 placed at `QUEUE_DEPTH` 96, the largest accepted depth, and 39,063 after the clock tree and the ECO | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-| Starting utilization | 50% | 50.00% (5,683 um2 of cells, 8,100 um2 of macros, 19,467 um2 of core) | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-| Outline | about 1.5:1, west edge short | 170.9 by 113.9 um core (1.50:1), west edge short | 0b9fbfd, [release-0b9fbfd](runs/release-0b9fbfd.rst) |
-| SLVT share | at most 32% of cells | 8.9% of 39,063 cells on the routed database (`make check-final`) | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-| Static IR drop | 2.5% per rail | 1.17% VDD on the routed design at the workload's 107.4 mW (signoff `ir` and `power`); the flow's own analysis of the route before the ECO read 1.62% VDD and 1.36% VSS | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-| Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl`, whose pin items pass on the routed database | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-| Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` and signoff `routing`, which pass on the routed database | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-| Hold | no violation at FF | signoff after the ECO: func met at every corner (+10.3, +7.5 and +1.5 ps at SS, TT and FF); shift mode -68.5 ps at SS and -43.3 ps at FF on AXI inputs into the register file | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-| Routing, DRC, LVS | no violation | global route with no overflow; detailed route to no violation in 7 passes, the ECO's route again to none, 459,331 um of wire; signoff routing, DRC and LVS pass (the DRC deck on 44 of 216 windows; the kit has no LVS deck, so wires are traced to the cells' pins) | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
+Base figures are from the last full `make signoff` (67a4c07) unless the row
+names the closure run, whose tree, route and ECO ran on that release's
+placement with the current scripts. The strip has run through its clock
+tree only.
+
+| Target | Specification | Base | Strip | Run |
+| --- | --- | --- | --- | --- |
+| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | release: -68.6 ps in func at SS after the ECO, 25 endpoints, from macro reads; closure route before its ECO: -40.6 ps on 17 endpoints, none from a macro read; +81.8 ps at TT, +125.1 ps at FF (macro timing from typical-only models, an estimate) | -65.0 ps after the tree's repair with the current tree scripts (estimate; -51.6 ps with the strip's first scripts) | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Hold | no violation at FF | release after the ECO: func met at every corner (+1.5 ps at FF), shift -68.5 ps at SS on AXI inputs; closure route before its ECO: shift -68.6 ps at SS, func -13.9 ps at FF | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst) |
+| Clock tree | balanced, port registers near the mean | closure route: clock-pin slew 51.7 ps at TT (limit 60), core port registers within 23.5 ps of the mean at SS (window 45.5), skew 143.0 ps; the clocks check passes | port registers -30.8 to +26.6 ps of the mean at SS after the tree (estimate) | ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 1 lockup latch (`make check-final`); `make scan-sim` passes on the final netlist | the base's chains, held cell for cell by `make check-floorplan VARIANT=strip` | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Accesses per cycle | at least 0.5 | 0.5 | the same RTL | 04fee75, bench `+test=workload` |
+| Evaluations per access | at least 2.0 | 2.0 | the same RTL | 04fee75, bench `+test=workload` |
+| Latency, access to first prefetch | at most 12 cycles | 11 cycles | the same RTL | 04fee75, bench `+test=latency` |
+| Cells | about 35,000 placed at `QUEUE_DEPTH` 96 (plan, Planned size; the requirements' 50,000 was an estimate) | 35,005 placed, 39,063 after the tree and the ECO | 35,174 placed, 39,007 after the tree | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Starting utilization | 50% base, 55% strip | 50.00% (5,683 um2 of cells, 8,100 um2 of macros, 19,467 um2 of core) | 55.00% (161.784 by 113.940 um core) | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Outline | about 1.5:1, west edge short; die at most 20,300 um2 (base) | 170.9 by 113.9 um core, 20,087 um2 die | 163.944 by 116.100 um die, 19,034 um2 | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| SLVT share | at most 32% of cells | 8.9% of 39,063 cells (`make check-final`) | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
+| Static IR drop | 2.5% per rail | 1.17% VDD at the workload's 107.4 mW (signoff `ir` and `power`) | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
+| Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl` on the routed database | held on the placed database, west and south pins against the base's | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` and signoff `routing` | held by `scripts/check_floorplan.tcl` | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Routing, DRC, LVS | no violation | release: no router violation, signoff routing, DRC (44 of 216 windows) and LVS pass; closure route: no violation after 8 passes | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst) |
+| Electrical | Liberty's slew, capacitance and fanout | release: 1 pin over (read_word[8]/SI, 0.342 ns); closure route before its ECO: that pin under the limit, 51 scan enable pins of the entry gates over (0.498 ns) | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst) |
 
 ## Verification
 
