@@ -186,3 +186,14 @@ Pins over the slew limit, SS                1                 51
 release-67a4c07's route was not put through signoff; its -55.2 ps is the
 one-corner session's figure, which matched signoff to the picosecond on
 its ECO design.
+
+Hand-off views
+--------------
+
+``make views`` of e5c8434 ran on release-67a4c07's signed design (linked in
+as ``VIEWS_VARIANT``), two threads: it wrote the GDS, the abstract, timing
+models for SS, TT and FF (each in a session of its own), the synthesized
+and final netlists, a parasitics file for each corner (one extraction, as
+the kit has one set of rules), both modes' constraints, the sign-off
+configuration with its limits, the pin order (289 pins) and the macro
+placement. The models' contents were not checked against flat timing.
