@@ -811,13 +811,18 @@ repaired from there. The registers at the ports are leaves of the same
 balanced tree, and the flow reports their spread around the mean at each
 corner.
 
-Setup is repaired after the tree with a margin of 20 ps, since the route
-costs the repaired paths slack that the tree's estimate does not show: in
-release-67a4c07 the worst slack went from -45.5 ps after the tree to
--55.2 ps on the flow's route, and the ECO's repair, which met every endpoint
-on that route's wires, ended at -68.6 ps once its changes were routed. The
-ECO (see Routing) repairs with the same margin on each round's own
-extraction, so that what a round's route costs stays inside it. Signal nets
+Setup is repaired after the tree with a margin of 40 ps, since the route
+costs the repaired paths slack that the tree's estimate does not show. On
+the closure run's placement (run closure-67587c7) each endpoint's slack at
+SS was compared between the tree's estimate, with one corner loaded, and
+signoff on the flow's route. Over the 390 endpoints within 60 ps at the
+tree the route took a median 16.2 ps, 36.4 ps at the 90th percentile, 51.3
+ps at the 99th and 81.7 ps at most, so a tree repaired to 20 ps left 17
+endpoints short by up to 40.6 ps. At 40 ps about one critical endpoint in
+ten can still end short, by less than about 40 ps, and the ECO repairs those
+on the route's own extraction. The ECO repairs with 20 ps
+(``ECO_SETUP_MARGIN``), since it reads the extraction of every net that it
+does not change. Signal nets
 are repaired with a 20% margin on the slew limit after the tree: the net
 from ``scan_in[7]`` to the first register of its chain, 115 um east, passed
 in the estimate and read 0.342 ns after routing (limit 0.32 ns).

@@ -78,9 +78,9 @@ export TREE_SLEW_MARGIN = 20
 # endpoints, 2,081 of which met hold already, and put 2,283 buffers into the full west band
 # (runs/release-90b3110.rst). The ECO after routing repairs what extraction shows.
 export HOLD_SLACK_MARGIN = 5
-# Setup margin for the route's loss after the tree and after each ECO round (doc/plan.rst, Clock tree
-# and margins)
-export SETUP_SLACK_MARGIN = 20
+# Setup margins for the route's loss after the tree and after an ECO round (doc/plan.rst, Clock tree)
+export SETUP_SLACK_MARGIN = 40
+export ECO_SETUP_MARGIN = 20
 
 # Routing: signals on M2 to M7, M8 and M9 for power only
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl

@@ -187,6 +187,26 @@ release-67a4c07's route was not put through signoff; its -55.2 ps is the
 one-corner session's figure, which matched signoff to the picosecond on
 its ECO design.
 
+What the route cost each endpoint
+---------------------------------
+
+Each endpoint's setup slack at SS was read from the tree's database with
+its estimated wires and only the slow corner loaded, and from signoff's
+timing of the flow's route (``sta.tsv``), for all 16,177 endpoints:
+
+=====================================  ======  =====  =====  =====
+Slack lost by the route (ps)           median  p90    p99    max
+=====================================  ======  =====  =====  =====
+All endpoints                          6.0     39.9   79.5   109.5
+The 390 within 60 ps at the tree       16.2    36.4   51.3   81.7
+=====================================  ======  =====  =====  =====
+
+The worst tree slack was +0.5 ps in that session, and the 17 misses at the
+route had between 21.1 and 41.2 ps at the tree. The worst,
+``issue_line[35]`` into ``full_drop_seen``, launches from a leaf 63 ps
+later than its capture leaf after the route. The tree's margin becomes
+40 ps (plan, Clock tree), which a third tree on the same placement tests.
+
 Hand-off views
 --------------
 
