@@ -469,13 +469,12 @@ The drop was analysed at the bench's workload, 107.4 mW at TT, of which
 Hand-off views
 --------------
 
-``make signoff`` ends with ``make views`` on the design after the ECO, which
-writes the views of one revision into ``build/handoff/VARIANT-eco/``
-(``build/handoff/base-eco/`` for the base). You can also run
-``make views VARIANT=base-eco`` on its own once ``make eco`` has run. Plain
-``make views`` takes the flow's design before the ECO and writes
-``build/handoff/base/``, which is not the design that signoff judged. The
-strip's views will go to a folder of its own variant.
+``make signoff`` ends with ``make views``, which writes the views of the
+design after the ECO, the one that signoff judges, into
+``build/handoff/VARIANT-eco/`` (``build/handoff/base-eco/`` for the base).
+You can also run ``make views`` on its own once ``make eco`` has run, and
+``VIEWS_VARIANT`` names another results folder. The strip's views go to
+``build/handoff/strip-eco/``.
 
 .. list-table:: ``build/handoff/base-eco/``
    :header-rows: 1
@@ -493,12 +492,17 @@ strip's views will go to a folder of its own variant.
        edge, so keep top wiring out of that strip too.
    * - ``isere_spp_slow.lib``
      - Timing model at SS (0.63 V, 100 C)
+   * - ``isere_spp_typ.lib``
+     - Timing model at TT (0.70 V, 0 C)
    * - ``isere_spp_fast.lib``
      - Timing model at FF (0.77 V, 0 C)
-   * - ``isere_spp.v``
-     - Final netlist
-   * - ``isere_spp.spef``
-     - Parasitics of the routed design
+   * - ``isere_spp.v``, ``isere_spp_synth.v``
+     - Final netlist, and the synthesized netlist
+   * - ``isere_spp_SS.spef``, ``isere_spp_TT.spef``, ``isere_spp_FF.spef``
+     - Parasitics of the routed design, one file per corner from the one
+       extraction that the kit's single set of RC rules gives
+   * - ``isere_spp.toml``, ``isere_spp.limits.toml``
+     - The sign-off configuration and the specification's limits
    * - ``func.sdc``, ``shift.sdc``
      - Constraints of functional and scan shift mode
    * - ``isere_spp_pins.csv``
@@ -514,10 +518,9 @@ output. Each session loads the routed database and its SPEF under
 ``func.sdc`` with propagated clocks, and drops the port drivers and the
 source latency of the constraints, so that those of the top count
 instead. The abstract and both CSV files
-are written in the slow session. The flow has only a slow and a fast
-corner, so no TT model is written. One SPEF serves every corner, because
-the kit's one set of RC rules does (signoff read 90.88 pF of wire at SS, TT
-and FF).
+are written in the slow session. The three SPEF files hold the same
+extraction, because the kit has one set of RC rules (signoff read 90.88 pF
+of wire at SS, TT and FF).
 
 Note that the timing models carry arcs only for the core-timed ports. The
 ctrl clock is generated inside the block, and the AXI ports,
@@ -528,10 +531,6 @@ the block does not read. Time those ports with the netlist and SPEF
 under ``func.sdc``, or hold your side to their budgets. The constraints
 source ``/opt/signoff/sdc.tcl``, which comes with ``signoff``, to find the
 register nearest the mean clock arrival.
-
-The sign-off configuration is not copied into the folder. Take
-``signoff/isere_spp.toml`` and ``signoff/isere_spp.limits.toml`` from the
-same commit as the views.
 
 Figures that rest on the typical-only fakeram views are estimates:
 
