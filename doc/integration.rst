@@ -493,7 +493,7 @@ You can also run ``make views`` on its own once ``make eco`` has run, and
    * - ``isere_spp_slow.lib``
      - Timing model at SS (0.63 V, 100 C)
    * - ``isere_spp_typ.lib``
-     - Timing model at TT (0.70 V, 0 C)
+     - Timing model at TT (0.70 V, 25 C)
    * - ``isere_spp_fast.lib``
      - Timing model at FF (0.77 V, 0 C)
    * - ``isere_spp.v``, ``isere_spp_synth.v``
