@@ -75,14 +75,19 @@ strip-inputs:
 # Timing ECO on the routed database, as a variant of its own, in rounds of one session a corner
 # (flow/scripts/eco_corner.tcl). Each session reads the round's extraction with only its corner
 # loaded, as signoff does, and repairs there. The slow session splits clock nets over 55 ps at SS
-# and repairs slew, setup and hold; the fast one repairs hold, then routes what both changed and
-# extracts the result, since a route after an ECO costs about a whole detailed route
+# and repairs slew, setup and hold; the fast one repairs hold, then routes the design again and
+# extracts the result, once for both, since a route after an ECO costs about a whole detailed route
 # (runs/eco-corner.rst). A round in which neither session changes anything ends the ECO, and so does the
 # third. The flow's final report and GDS then follow on the variant, with the route's constraints.
 ECO_VARIANT = $(VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/isere_spp/$(ECO_VARIANT)
 ECO_ROUNDS ?= 3
+# The fast session takes up every net and routes from the guides. Routing only the changed nets and
+# those over the changed cells cost as much, and in closure-67587c7 it stopped on a pin without
+# access (DRT-1231) and, started again in the same session, ended with 2,356 violations.
+# ECO_ROUTE = changed selects it.
+ECO_ROUTE ?= all
 ECO_CORNER = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_VARIANT=$(ECO_VARIANT) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
 	run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_corner.tcl
@@ -99,7 +104,7 @@ eco:
 	  ECO_INPUT=$(ECO_RESULTS)/7_eco_$$last.odb ECO_OUTPUT=$(ECO_RESULTS)/7_eco_$${round}_slow.odb \
 	    ECO_SETUP=1 ECO_CLOCK_SLEW=55 ECO_ROUTE=none $(ECO_CORNER) CORNERS=slow RUN_LOG_NAME_STEM=7_eco_$${round}_slow || exit 1; \
 	  ECO_INPUT=$(ECO_RESULTS)/7_eco_$${round}_slow.odb ECO_OUTPUT=$(ECO_RESULTS)/7_eco_$$round.odb \
-	    $(ECO_CORNER) CORNERS=fast RUN_LOG_NAME_STEM=7_eco_$${round}_fast || exit 1; \
+	    ECO_ROUTE=$(ECO_ROUTE) $(ECO_CORNER) CORNERS=fast RUN_LOG_NAME_STEM=7_eco_$${round}_fast || exit 1; \
 	  last=$$round; \
 	  if grep -qE "^eco_corner: nothing (to repair|changed)" $(ECO_LOGS)/7_eco_$${round}_slow.log && \
 	     grep -qE "^eco_corner: nothing (to repair|changed)" $(ECO_LOGS)/7_eco_$${round}_fast.log; then break; fi; \

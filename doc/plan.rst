@@ -910,16 +910,17 @@ the ECO, as does the third round.
 
 Only the cells that a session changed are legalized, with the others held in
 place, and the global route is updated for the nets on them. The slow
-session leaves the detailed route to the fast one, which routes what both
-changed, since a route after an ECO costs about as much as a whole one
-(run eco-corner). The nets on the changed cells lose their wires, and so do
-the nets whose M1 to M3 wires or V1 and V2 vias lie within 0.3 um of a
-changed cell: a cell legalized into room that kept wires cross has its
-pins' access points covered, and the router then stops on them (DRT-1231,
-as on ``entry_lines[3006]/SI`` in run eco-corner). Where it still stops,
-the nets on that pin's cell and on the cells within 1 um of it are taken up
-too and the route starts again. After two such attempts every net is taken
-up and routed from the guides.
+session leaves the detailed route to the fast one, which then takes up
+every net and routes from the guides, once for both sessions. Three ways
+of routing only part of the design were tried (run eco-corner and
+closure-67587c7): the changed nets with those of the cells touching them,
+which stopped on a pin without an access point (DRT-1231); the same with a
+retry around each such pin, which met a new pin each time; and the changed
+nets with every net whose low wires cover a changed cell, which met no such
+pin in its first pass but cost as much as a whole route, and in
+closure-67587c7 stopped in its third pass and, started again in the same
+session, ended with 2,356 violations. ``ECO_ROUTE=changed`` keeps that last
+way for further trials.
 
 Power grid
 ----------

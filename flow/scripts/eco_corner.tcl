@@ -4,8 +4,9 @@
 # timing does, repairs there, routes the nets that it changed and extracts the result for the next
 # session. ECO_INPUT names the database to read, with its extraction beside it (.spef for .odb), and
 # ECO_OUTPUT the database to write. ECO_SETUP = 1 repairs setup before hold, ECO_CLOCK_SLEW splits
-# clock nets slower than that at this corner (ps), ECO_ROUTE = all routes every net again and
-# ECO_ROUTE = none leaves the route to the next session.
+# clock nets slower than that at this corner (ps), and ECO_ROUTE says what is routed again: all,
+# the nets of the changed cells and those covering them (changed), or none, which leaves the route
+# to the next session.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -108,7 +109,7 @@ if {[env_var_equals ECO_ROUTE none]} {
   exit
 }
 
-# Route the changed and unrouted nets again, or every net with ECO_ROUTE = all
+# Route every net again, or the changed and unrouted nets with those that cover their cells
 if {[env_var_equals ECO_ROUTE all]} {
   puts "eco_corner: wires of [eco_take_up [eco_signal_nets $block]] nets taken up"
   eco_route [file rootname $output]_drc.rpt
