@@ -146,7 +146,18 @@ buffers, 140 of them on scan inputs in the west band between 0 and the
 5 ps margin. The route then took up the 382 nets on the fast session's
 cells, the 535 that arrived unrouted, and 5,042 nets whose low wires cover
 a changed cell. Its first pass left 21,990 violations in 20 minutes, as
-many as a whole first pass.
+many as a whole first pass, and its third pass stopped::
+
+    [ERROR DRT-1231] Pin u_issue_queue.entry_lines\[1152\]$_DFF_P_/SI does not have access point
+    eco_route_changed: attempt 1 stopped on 1 pins without access; wires of 55 more nets taken up
+
+The route then started again in the same session with 55 more nets taken
+up: 24,227, 5,146, 4,049, 2,408 and 2,368 violations after its first five
+passes, then 2,356 from the seventh to the sixty-fourth, each pass a minute
+or so. The router's state after the error did not let it repair those.
+This was the third way of routing only part of the design to fail (plan,
+Routing), so the fast session now routes every net again by default
+(1510fdb), as the first ECO did, once for both sessions of a round.
 
 signoff on the flow's route
 ---------------------------

@@ -45,8 +45,9 @@ Open: setup in func mode at SS (-40.6 ps on the closure route before its
 ECO, on issue-queue and ctrl paths), hold in shift mode on the AXI inputs
 (-68.6 ps at SS), the slew of the entry gates' scan enable net (0.498 ns), and
 the strip revision from its clock tree on. The ECO's one-corner sessions
-repaired the first three on the closure run's route; its route had not ended
-when this was written.
+repaired the first three on the closure run's route, but their route, which
+took up only part of the design, ended with 2,356 violations; the ECO now
+routes every net again, and has not been run that way since.
 
 Base figures are from the last full `make signoff` (67a4c07) unless the row
 names the closure run, whose tree, route and ECO ran on that release's
