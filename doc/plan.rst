@@ -788,6 +788,18 @@ The project's own steps after the tree builder set the latencies:
   a chain of delay buffers, which came out about 220 ps too long for the
   ``ctrl`` gate, so buffers come off that chain where a branch is late and go
   in ahead of the gate where it is early.
+
+  The ``ctrl`` branch is measured in the tree's session with both corners
+  loaded, where its generated clock takes its source latency from one corner
+  for both: the tree read it 21 ps late where one-corner sessions read 97 ps
+  at SS and 62 ps at FF (run closure-67587c7). Measured with the generated
+  clock set aside, the balance brought it to 27 ps at SS and 24 ps at FF,
+  but the gate, which stays by the register file, then clocked too early
+  for its own enable: ``clk_ctrl_en`` keeps 35% of the period after its
+  input delay, the gate needs 81 ps of setup, and the check missed by 33 ps
+  at SS. Until the gate sits beside ``clk_ctrl_en`` (a move before the tree
+  did not hold through it), the branch is left late, and the ECO repairs the
+  shift-mode hold that this costs on the AXI inputs.
 - A macro's read data leaves through a long clock to output (240 ps at SS
   with the typical-only model's derate), while most macros' address and write paths
   have over 100 ps to spare (the reject table's second bank 304 ps at SS). Each macro's clock buffer is therefore fed from

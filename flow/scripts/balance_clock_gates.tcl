@@ -68,14 +68,6 @@ proc feeding_chain {gate} {
   return $chain
 }
 
-# Measure without the generated clocks. With both corners loaded, the timer takes a generated clock's
-# source latency from one corner for both, and put the ctrl branch 21 ps after the core registers
-# where a session with only the slow corner read 97 ps (closure-67587c7). Its registers then take
-# the core clock through their gate, as the entry gates' do. post_cts.tcl reads the constraints
-# again afterwards.
-foreach clock [all_clocks] {
-  if {[get_property $clock is_generated]} { delete_generated_clock $clock }
-}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
