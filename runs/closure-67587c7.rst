@@ -198,6 +198,63 @@ release-67a4c07's route was not put through signoff; its -55.2 ps is the
 one-corner session's figure, which matched signoff to the picosecond on
 its ECO design.
 
+signoff after the ECO round
+---------------------------
+
+``signoff run`` on the ECO's design (``-D variant=base-eco``, ten threads),
+whose route had ended with 2,356 violations, with the pending rows of
+67587c7. The figures that it gave before this record was written:
+
+- slack: setup -18.4 ps in func at SS on 10 endpoints (TNS -76.6 ps), the
+  worst ``rst_ctrl_n`` into ``cfg_la_thresh[4]``; shift-mode hold passes at
+  every corner, so the AXI inputs are repaired; func hold -10.5 ps at FF on
+  10 endpoints and -1.1 ps at TT on 2, scan inputs in the west band
+  (``entry_lines[1423]`` into ``entry_lines[1558]/SI``).
+- clocks: every item passes; the check failed only on its stale pending
+  row, which 67587c7 still had.
+- electrical: 4 pins over the limit at SS, the worst
+  ``u_axi_regs.write_word[9]/D`` at 0.390 ns behind ``wire8366``; the entry
+  gates' scan enable net is repaired.
+- lvs: 5 wires of the database missing from the GDS, all on M2, from the
+  unfinished route.
+- design, structure, crossings, equiv, parasitics, corners, placement, grid,
+  size, macros, sdc, constrained, exceptions, bench, coverage, power, rtl,
+  ir and gatesim (24 runs on the final netlist) pass.
+- routing, drc and mutants had not ended.
+
+=========================================  ==============  ===============
+signoff (ps)                                flow's route    after the ECO
+=========================================  ==============  ===============
+Setup, func, SS (endpoints)                 -40.6 (17)      -18.4 (10)
+Hold, shift, SS                             -68.6           met
+Hold, func, FF (endpoints)                  -13.9 (44)      -10.5 (10)
+Pins over the slew limit, SS                51              4
+Clock-pin slew, TT                          51.7            (passes)
+=========================================  ==============  ===============
+
+Trees after the route
+---------------------
+
+Two more trees ran on the same placement while the ECO routed, four threads
+each. Both measured the gate balance with the generated clocks deleted
+(3e6b272); the first with the 20 ps setup margin, the second with 40 ps.
+With one corner loaded their estimates put the ctrl branch within 27 ps of
+the core registers, but the ctrl gate's enable check now missed, and so did
+seven ``acc_addr`` input paths that had 34 ps in the first tree::
+
+    -33.2 u_ctrl_clock_gate.u_icg/ENA
+    -15.8 u_access_in.a0_addr[39]$_DFF_P_/D
+
+The gate clocks about 110 ps before the core registers once balanced, and
+its enable keeps 35% of the period after the input delay, less 81 ps of the
+gate's setup, on a 150 ps wire from the pin by the south-west corner. A
+fourth tree moved the gate beside ``clk_ctrl_en`` before the tree, but the
+tree's database had it back by the register file (162.8, 28.6 um), with
+the same balance figures. The balance therefore measures as before again
+(f77c0f2), and the ECO repairs the shift hold that the late branch costs.
+With the 40 ps margin, 63 endpoints stayed under 40 ps in the slow-corner
+estimate against 157 with 20 ps, for 221 cells resized against 78.
+
 What the route cost each endpoint
 ---------------------------------
 
