@@ -41,13 +41,12 @@ at every corner. Closed since, on the closure run's route: the clock-pin
 slew behind the entry gates (51.7 ps at TT) with every clocks item, the slew
 of `read_word[8]/SI`, and the setup misses of the macro reads.
 
-Open: setup in func mode at SS (-40.6 ps on the closure route before its
-ECO, on issue-queue and ctrl paths), hold in shift mode on the AXI inputs
-(-68.6 ps at SS), the slew of the entry gates' scan enable net (0.498 ns), and
-the strip revision from its clock tree on. The ECO's one-corner sessions
-repaired the first three on the closure run's route, but their route, which
-took up only part of the design, ended with 2,356 violations; the ECO now
-routes every net again, and has not been run that way since.
+Open: setup in func mode at SS (-18.4 ps on 10 endpoints after one ECO
+round of the closure run, whose route ended with 2,356 violations because it
+took up only part of the design; the ECO now routes every net again), func
+hold at FF on scan inputs (-10.5 ps), four pins over the slew limit, and the
+strip revision from its clock tree on. Shift-mode hold on the AXI inputs is
+met after that ECO round.
 
 Base figures are from the last full `make signoff` (67a4c07) unless the row
 names the closure run, whose tree, route and ECO ran on that release's
@@ -56,8 +55,8 @@ tree only.
 
 | Target | Specification | Base | Strip | Run |
 | --- | --- | --- | --- | --- |
-| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | release: -68.6 ps in func at SS after the ECO, 25 endpoints, from macro reads; closure route before its ECO: -40.6 ps on 17 endpoints, none from a macro read; +81.8 ps at TT, +125.1 ps at FF (macro timing from typical-only models, an estimate) | -65.0 ps after the tree's repair with the current tree scripts (estimate; -51.6 ps with the strip's first scripts) | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| Hold | no violation at FF | release after the ECO: func met at every corner (+1.5 ps at FF), shift -68.5 ps at SS on AXI inputs; closure route before its ECO: shift -68.6 ps at SS, func -13.9 ps at FF | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst) |
+| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | release: -68.6 ps in func at SS after the ECO, 25 endpoints, from macro reads; closure route before its ECO: -40.6 ps on 17 endpoints, none from a macro read, and -18.4 ps on 10 after one ECO round; +81.8 ps at TT, +125.1 ps at FF before the ECO (macro timing from typical-only models, an estimate) | -65.0 ps after the tree's repair with the current tree scripts (estimate; -51.6 ps with the strip's first scripts) | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Hold | no violation at FF | release after the ECO: func met at every corner (+1.5 ps at FF), shift -68.5 ps at SS on AXI inputs; closure route before its ECO: shift -68.6 ps at SS, func -13.9 ps at FF; after one ECO round shift met, func -10.5 ps at FF | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst) |
 | Clock tree | balanced, port registers near the mean | closure route: clock-pin slew 51.7 ps at TT (limit 60), core port registers within 23.5 ps of the mean at SS (window 45.5), skew 143.0 ps; the clocks check passes | port registers -30.8 to +26.6 ps of the mean at SS after the tree (estimate) | ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst); ea092b1, [place-strip](runs/place-strip.rst) |
 | Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 1 lockup latch (`make check-final`); `make scan-sim` passes on the final netlist | the base's chains, held cell for cell by `make check-floorplan VARIANT=strip` | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
 | Accesses per cycle | at least 0.5 | 0.5 | the same RTL | 04fee75, bench `+test=workload` |
@@ -70,8 +69,8 @@ tree only.
 | Static IR drop | 2.5% per rail | 1.17% VDD at the workload's 107.4 mW (signoff `ir` and `power`) | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
 | Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl` on the routed database | held on the placed database, west and south pins against the base's | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
 | Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` and signoff `routing` | held by `scripts/check_floorplan.tcl` | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| Routing, DRC, LVS | no violation | release: no router violation, signoff routing, DRC (44 of 216 windows) and LVS pass; closure route: no violation after 8 passes | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst) |
-| Electrical | Liberty's slew, capacitance and fanout | release: 1 pin over (read_word[8]/SI, 0.342 ns); closure route before its ECO: that pin under the limit, 51 scan enable pins of the entry gates over (0.498 ns) | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst) |
+| Routing, DRC, LVS | no violation | release: no router violation, signoff routing, DRC (44 of 216 windows) and LVS pass; closure: the flow's route reached no violation after 8 passes, its ECO's partial route ended with 2,356 | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst) |
+| Electrical | Liberty's slew, capacitance and fanout | release: 1 pin over (read_word[8]/SI, 0.342 ns); closure route before its ECO: that pin under the limit, 51 scan enable pins of the entry gates over (0.498 ns); after one ECO round 4 pins over (0.390 ns) | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst) |
 
 ## Verification
 
