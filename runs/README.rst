@@ -309,11 +309,11 @@ stands beside this file. ``signoff.csv`` holds the figures of the last
    * - `closure-67587c7 <closure-67587c7.rst>`_
      - 67587c7 to c7bae71, on release-67a4c07's placement (six threads for the tree, ten for the routes)
      - tree, route, one ECO round and ``signoff run``
-     - -36.9 after the tree (two-corner estimate); -40.6 on the route (SS, one corner)
-     - -36.9 after the tree; -188.1 on the route
-     - -68.2 on the route (SS, shift form)
+     - -36.9 after the tree (two-corner estimate); -40.6 on the route and -18.4 after the ECO round (signoff, func, SS)
+     - -36.9 after the tree; -188.1 on the route; -76.6 after the ECO round
+     - -68.6 on the route (signoff, shift, SS); shift met and func -10.5 at FF after the ECO round
      - 0 (2 extra iterations)
-     - 0 after the eighth pass (flow route)
+     - 0 after the eighth pass (flow route); 2,356 after the ECO's partial route
      - 38,773 after the tree
      - not read
 
