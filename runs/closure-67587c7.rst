@@ -1,5 +1,5 @@
 closure-67587c7: the tree stage and the ECO rounds on release-67a4c07's placement
-================================================================================
+=================================================================================
 
 Release-67a4c07 ended with four open classes at signoff: setup -68.6 ps in
 func mode at SS on 25 endpoints, hold -68.5 ps in shift mode on AXI inputs,
@@ -89,15 +89,15 @@ are read again afterwards. A second tree on the same placement (3e6b272,
 four threads) took 13 buffers off the ctrl gate's chain where the first took
 10, and stopped 22.2 ps late, where the next buffer would have overshot:
 
-============================================  ==============  ==============
+==============================================  ==============  ==============
 Ctrl mean less core mean, tree's estimate (ps)  67587c7         3e6b272
-============================================  ==============  ==============
-SS, one corner loaded                         +96.7           +26.9
-FF, one corner loaded                         +61.8           +24.1
-Two-corner session (port clocks report)       +20.8           (not used)
-Setup after the tree's repair (two-corner)    -36.9           -31.7
-Hold after the tree's repair (two-corner)     -114.1          -47.9
-============================================  ==============  ==============
+==============================================  ==============  ==============
+SS, one corner loaded                           +96.7           +26.9
+FF, one corner loaded                           +61.8           +24.1
+Two-corner session (port clocks report)         +20.8           (not used)
+Setup after the tree's repair (two-corner)      -36.9           -31.7
+Hold after the tree's repair (two-corner)       -114.1          -47.9
+==============================================  ==============  ==============
 
 The second tree was not routed in this session.
 

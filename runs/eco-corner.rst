@@ -132,7 +132,7 @@ cost no less than a whole one in probe c3, ``eco_corner.tcl`` now takes up
 every signal net, as ``eco.tcl`` does.
 
 Probe c5: partial routes on release-67a4c07's ECO design
--------------------------------------------------------
+--------------------------------------------------------
 
 The same design as c4, at eight threads, with the ECO as committed in
 67587c7: only the nets on the 255 changed cells (643 nets, whose wires the
@@ -156,7 +156,7 @@ wires then cover the new pins' access points. The probe was stopped in its
 third attempt.
 
 Probe c5c: the covering nets taken up as well
---------------------------------------------
+---------------------------------------------
 
 The same session with the ECO of e0203d5, at five threads beside another
 route: besides the 643 nets on the changed cells, every net whose M1 to M3

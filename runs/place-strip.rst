@@ -203,7 +203,7 @@ one environment variable was added, or when the checkout lay in a folder
 of another name.
 
 The tree with the closure scripts
---------------------------------
+---------------------------------
 
 After the strip branch joined main, its tree was built again from the same
 placement with the scripts of c7bae71 (clock leaves split at 40 ps, macros
