@@ -175,13 +175,20 @@ stopped at the start of the second pass, to free the cores.
 What the probes show
 --------------------
 
+- A route of part of the design after an ECO costs about as much as the
+  flow's whole route, and three ways of choosing that part failed (c4, c5,
+  and the covering nets of c5c, which in closure-67587c7 stopped in its
+  third pass and, restarted in the same session, ended with 2,356
+  violations). ``make eco`` therefore routes every net again, once per
+  round for both corners' sessions (1510fdb).
 - With one corner loaded, setup at SS is signoff's to the picosecond, and
   with the new minimum so is the shift-mode hold of the AXI inputs (within
   1.3 ps). In the flow's two-corner ECO session the same route read -55.15
   ps of setup but -135.89 ps of hold, from the mixed corners.
 - Repair on the routed design's own extraction clears setup and hold at SS
-  before the route; whether they hold after it is not known, since no
-  route ended.
+  before the route. After closure-67587c7's round, whose route was
+  unfinished, signoff read -18.4 ps of setup at SS (from -40.6) and the
+  shift-mode hold of the AXI inputs met.
 - The detailed route after an ECO costs about as much as the flow's, even
   when most wires are kept, and keeping them can stop it (DRT-1231). So a
   stage that repairs in several sessions should route once, and the clock
