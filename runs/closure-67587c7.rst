@@ -201,9 +201,9 @@ its ECO design.
 signoff after the ECO round
 ---------------------------
 
-``signoff run`` on the ECO's design (``-D variant=base-eco``, ten threads),
-whose route had ended with 2,356 violations, with the pending rows of
-67587c7. The figures that it gave before this record was written:
+``signoff run`` on the ECO's design (``-D variant=base-eco``, ten threads,
+about 15 minutes), whose route had ended with 2,356 violations, with the
+pending rows of 67587c7:
 
 - slack: setup -18.4 ps in func at SS on 10 endpoints (TNS -76.6 ps), the
   worst ``rst_ctrl_n`` into ``cfg_la_thresh[4]``; shift-mode hold passes at
@@ -220,7 +220,15 @@ whose route had ended with 2,356 violations, with the pending rows of
 - design, structure, crossings, equiv, parasitics, corners, placement, grid,
   size, macros, sdc, constrained, exceptions, bench, coverage, power, rtl,
   ir and gatesim (24 runs on the final netlist) pass.
-- routing, drc and mutants had not ended.
+- routing: 24 items, 19 failing on the unfinished route (4,419
+  corner-spacing markers on M3, 2,477 on M4, 491 on M2 and others); drc:
+  the same route's markers in the judged rules (14,209 V1 enclosures by M2,
+  1,581 M3 corner spacings and others); mutants and goals pass (the
+  outline goal among them); record fails because setup and hold moved away
+  from release-67a4c07's recorded figures by more than its tolerance.
+- The verdict: ``SIGNOFF FAIL isere_spp-base-eco (not signed off): 21
+  passed; failed: routing, drc, lvs, clocks, record; open: slack,
+  electrical``.
 
 =========================================  ==============  ===============
 signoff (ps)                                flow's route    after the ECO
