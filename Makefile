@@ -67,6 +67,7 @@ gds: route
 STRIP_BASE ?= $(FLOW_WORK)/results/asap7/isere_spp/base
 .PHONY: strip-inputs
 strip-inputs:
+	$(if $(filter $(FLOW_WORK)/results/asap7/isere_spp/base,$(STRIP_BASE)),$(MAKE) place VARIANT=base)
 	mkdir -p $(RESULTS)
 	cp -p $(addprefix $(STRIP_BASE)/,1_2_yosys.v 1_2_yosys.sdc 1_3_scan.odb 3_3_scan_stitched.v scan_chains.json) $(RESULTS)/
 	cp -p $(STRIP_BASE)/2_1_floorplan.odb $(RESULTS)/base_floorplan.odb
@@ -137,7 +138,7 @@ views:
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/isere_spp.v
 	for corner in SS TT FF; do cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/isere_spp_$$corner.spef; done
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
-	cp signoff/isere_spp.toml signoff/isere_spp.limits.toml $(VIEWS_DIR)/
+	cp $(SIGNOFF_CONFIG) signoff/isere_spp.limits.toml $(VIEWS_DIR)/
 
 # Cells and timing of the placed design, into the flow's log folder
 .PHONY: timing-place timing-final ir-place
@@ -297,7 +298,7 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) eco
 	@status=0; \
-	signoff run signoff/isere_spp.toml -D variant=$(SIGNED) --out $(SIGNOFF_OUT)/full-$(VARIANT) \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNED) --out $(SIGNOFF_OUT)/full-$(VARIANT) \
 	  -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-final VARIANT=$(SIGNED) || status=1; \
 	$(MAKE) test-check-final VARIANT=$(SIGNED) || status=1; \
