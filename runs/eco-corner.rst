@@ -172,6 +172,53 @@ stopped twice before 40%. It cost 2 h 39 min of CPU and left 21,321
 violations, as much as the flow's first pass over every net. The probe was
 stopped at the start of the second pass, to free the cores.
 
+Probe c6: the fast session's view of the slow session's clock splits
+--------------------------------------------------------------------
+
+After closure-67587c7's ECO round, signoff read -10.5 ps of func hold at FF
+on ``entry_lines[1558]/SI``, and the fast session, which had repaired hold
+to +5.0 ps, read the same -10.50 ps after its route. Timed on the round's
+routed extraction (``report_checks -path_delay min``, one corner, FF), the
+capture clock of that register comes through ``clock_split_208``, a buffer
+that the slow session added when it split the entry's leaf net over 55 ps at
+SS::
+
+     41.02   38.25   20.67  119.40 ^ clkbuf_0_u_issue_queue.g_entry[65].entry_clk/Y (BUFx8_ASAP7_75t_L)
+    ...
+             102.68   33.57  170.92 ^ clock_split_208/A (BUFx12_ASAP7_75t_L)
+      6.72   12.51   27.95  198.87 ^ clock_split_208/Y (BUFx12_ASAP7_75t_L)
+             13.22    1.54  200.42 ^ u_issue_queue.entry_lines[1558]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                             -10.50   slack (VIOLATED)
+
+The slow session leaves its changes unrouted for the fast one, which reads
+the round's input extraction. In that extraction the split net still holds
+the wire to the sinks that it lost and none to the new buffer, so the fast
+session timed the buffer's input with no wire: its capture clock reached the
+register at 159.1 ps, against 200.4 ps after the route, and it read +31.46 ps
+of slack and repaired nothing there.
+
+The probe ran the fast session of that round again (``ECO_ROUTE=none``, one
+thread, the same input database and list of changed cells) with two
+changes to ``eco_corner.tcl``: every net is estimated from the placement
+before the extraction is read, so that the extraction replaces the estimate
+on each net that it holds, and the nets on the slow session's changed cells
+are then estimated again from the placement (``est::estimate_parasitic_net``,
+518 nets; the committed script gave the same readings). The same path then read::
+
+     55.12  192.37 ^ clock_split_208/Y (BUFx12_ASAP7_75t_L)
+      1.05  193.42 ^ u_issue_queue.entry_lines[1558]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                     -3.82   slack (VIOLATED)
+
+and the session's worst hold was -8.43 ps (TNS -90.84 ps) where it had read
+-18.94 ps (TNS -143.18 ps) on other endpoints. Its hold repair started from
+-8.429 ps, the extraction's reading, so the repair did not estimate the
+other nets again, and no net was timed with wire load models (EST-0027 is
+gone). It inserted 190 hold buffers and ended at +5.035 ps. The capture
+clock still arrives 7.0 ps earlier than on the routed wire, so the 5 ps
+hold margin leaves that endpoint about 2 ps short if the route matches the
+closure run's. The route of this probe was not run: the probe checks the
+session's reading only.
+
 What the probes show
 --------------------
 
@@ -194,3 +241,8 @@ What the probes show
   stage that repairs in several sessions should route once, and the clock
   split belongs at the tree stage, where the flow's repair and route take
   it in at no extra cost.
+- A session that times cells left unrouted by the session before must
+  estimate their nets: the extraction made before the change misses the
+  wire to a new buffer (c6), and hold repair at the fast corner then passes
+  misses to the route. ``eco_corner.tcl`` estimates them from the placement
+  since c6.

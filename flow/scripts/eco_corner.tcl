@@ -18,15 +18,37 @@ if {[llength $corner] != 1} { error "eco_corner: give one corner in CORNERS, not
 # The design, its extraction, then the constraints, which then measure the clock means on the
 # extracted wires. With one corner loaded the flow's constraints set the AXI inputs' shift-mode
 # minimum as shift mode does; scan_en is live, so the shift paths are timed too.
+#
+# Every net is first estimated from the placement, and the extraction then replaces the estimate on
+# each net that it holds. That also makes the repairs below estimate the nets that they change from
+# the placement, where they used no wire (EST-0027, wire load models).
 read_db $input
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 read_spef [file rootname $input].spef
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/flow.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# The nets on the cells that the session before changed and left unrouted carry that session's input
+# extraction, made before the change: a net that a clock split cut in two still holds the wire to
+# the sinks it lost, and none to the new buffer. They are estimated from the placement. In
+# closure-67587c7 the fast session read +31.5 ps of hold on entry_lines[1558]/SI behind such a split,
+# and the route then read -10.5 ps; estimated, the session reads -3.8 ps and repairs it.
+source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
+set estimated [dict create]
+foreach inst [eco_arriving_changes [ord::get_db_block] $input] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set estimated [$net getName] 1
+  }
+}
+foreach name [dict keys $estimated] { est::estimate_parasitic_net [sta::find_net $name] }
+puts "eco_corner: [dict size $estimated] nets on the changed cells estimated from the placement"
 
 proc eco_report {label} {
   puts "eco_corner: $label at $::corner"
@@ -46,7 +68,6 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
     if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW)} { incr clock_slew_misses }
   }
 }
-source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 set block [ord::get_db_block]
 set unrouted [eco_unrouted_nets $block]
 set setup_met [expr {![env_var_equals ECO_SETUP 1] || [sta::worst_slack_cmd max] >= 0}]
