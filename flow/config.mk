@@ -81,6 +81,10 @@ export HOLD_SLACK_MARGIN = 5
 # Setup margins for the route's loss after the tree and after an ECO round (doc/plan.rst, Clock tree)
 export SETUP_SLACK_MARGIN = 40
 export ECO_SETUP_MARGIN = 20
+# Slew margin of the ECO's repair (percent of the limit). The route after release-22ca9d3's first
+# round put 26 pins at SS up to 4.3% over the limit that its repair, without a margin, had left them
+# under (runs/release-22ca9d3.rst).
+export ECO_SLEW_MARGIN = 10
 
 # Routing: signals on M2 to M7, M8 and M9 for power only
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl

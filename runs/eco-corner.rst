@@ -219,6 +219,61 @@ hold margin leaves that endpoint about 2 ps short if the route matches the
 closure run's. The route of this probe was not run: the probe checks the
 session's reading only.
 
+Probe c7: what to estimate, on release-22ca9d3's first round
+------------------------------------------------------------
+
+release-22ca9d3 ran ``make eco`` with the script of 22ca9d3, before c6. Its
+first round's slow session repaired setup to +17.5 ps; after the round's
+route the next slow session read -3.86 ps on ``head[7]`` and 26 endpoints
+within the 20 ps margin. Timing sessions at SS (one thread, ``report_checks
+-format end`` over 2,000 endpoints a group) compared each endpoint's slack
+on the slow session's database, read three ways, with its slack after the
+route. Over the endpoints within 40 ps before the route, scan inputs left
+out:
+
+=================================================  =====  ======  ======  ======
+Slow session's database read with                  n      median  p10     worst
+=================================================  =====  ======  ======  ======
+the extraction only (new nets without wire)        188    -0.86   -5.26   -15.54
+every new net estimated from the placement         193    -0.83   -5.22   -15.54
+every net on a changed cell estimated              160    -1.18   -5.64   -15.54
+=================================================  =====  ======  ======  ======
+
+(route minus before, ps). With new nets estimated, the ctrl configuration
+registers (``cfg_issue_thresh[0..7]`` and others) read -31.07 ps before
+the route and -2.16 ps after it: the estimate gave their new nets 29 ps
+more delay than the route did. So the estimate helps where a clock split
+leaves a clock net's extraction stale (c6), but on signal nets it errs the
+other way.
+
+Two forms failed: with every net estimated before the extraction, a slow
+session that split a clock net stopped in its slew repair::
+
+    split_clock_nets: 2 clock nets over 55 ps; 2 split, 0 drivers moved
+    [ERROR EST-0104] inconsistent parasitics state
+
+and estimating single nets without that first estimate crashed the timer
+(signal 11 in ``est::EstimateParasitics::computeAverageCutResistance``).
+``eco_corner.tcl`` therefore writes the cells that a session adds beside
+its database (``.new``), and only a session that receives new clock nets
+estimates: every net first, then the extraction, then those clock nets
+again. A session that receives none reads the extraction alone, as in
+release-22ca9d3.
+
+The ECO's slew repair had no margin. In the same round, the slow session
+found 3 nets over the slew limit at SS and repaired them, and after the
+route 26 pins were over it by up to 13.8 ps (4.3%). With
+``ECO_SLEW_MARGIN`` 10, the slow session on that route found 5 nets to
+repair where the script of 22ca9d3 found 2, and wrote a ``.new`` list of
+the 7 cells that it added (two clock splits among them).
+
+The fast session with the committed script on that slow session's output
+(``ECO_ROUTE=none``, FF) estimated the 4 clock nets on the new cells, read
+-1.80 ps of hold (TNS -4.90 ps), repaired 2 slew and 1 capacitance
+violations, inserted 31 hold buffers to +5.013 ps and wrote its database.
+Neither session was routed, so the effect on signoff's figures is not
+measured yet.
+
 What the probes show
 --------------------
 
@@ -242,7 +297,8 @@ What the probes show
   split belongs at the tree stage, where the flow's repair and route take
   it in at no extra cost.
 - A session that times cells left unrouted by the session before must
-  estimate their nets: the extraction made before the change misses the
-  wire to a new buffer (c6), and hold repair at the fast corner then passes
-  misses to the route. ``eco_corner.tcl`` estimates them from the placement
-  since c6.
+  estimate the clock nets that a split changed: the extraction made before
+  the change misses the wire to a new buffer (c6), and hold repair at the
+  fast corner then passes misses to the route. Estimated signal nets read
+  up to 29 ps slower than their route (c7), so only a session after a split
+  estimates.

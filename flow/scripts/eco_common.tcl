@@ -196,9 +196,19 @@ proc eco_unrouted_nets {block} {
   return $nets
 }
 
+# The instances that are not in the snapshot
+proc eco_new_insts {block snapshot} {
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $snapshot [$inst getName]]} { lappend insts $inst }
+  }
+  return $insts
+}
+
 # The cells that the session before changed and left unrouted, from the list beside its database
-proc eco_arriving_changes {block input} {
-  set list [file rootname $input].changed
+# (.changed), or only those that it added (.new)
+proc eco_arriving_changes {block input {kind changed}} {
+  set list [file rootname $input].$kind
   if {![file exists $list]} { return {} }
   set insts {}
   set file [open $list]

@@ -18,13 +18,19 @@ if {[llength $corner] != 1} { error "eco_corner: give one corner in CORNERS, not
 # The design, its extraction, then the constraints, which then measure the clock means on the
 # extracted wires. With one corner loaded the flow's constraints set the AXI inputs' shift-mode
 # minimum as shift mode does; scan_en is live, so the shift paths are timed too.
-#
-# Every net is first estimated from the placement, and the extraction then replaces the estimate on
-# each net that it holds. That also makes the repairs below estimate the nets that they change from
-# the placement, where they used no wire (EST-0027, wire load models).
+source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 read_db $input
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set estimated {}
+foreach inst [eco_arriving_changes [ord::get_db_block] $input new] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getName] ni $estimated} {
+      lappend estimated [$net getName]
+    }
+  }
+}
+if {[llength $estimated]} { estimate_parasitics -placement }
 read_spef [file rootname $input].spef
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/flow.sdc
@@ -33,22 +39,21 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# The nets on the cells that the session before changed and left unrouted carry that session's input
-# extraction, made before the change: a net that a clock split cut in two still holds the wire to
-# the sinks it lost, and none to the new buffer. They are estimated from the placement. In
-# closure-67587c7 the fast session read +31.5 ps of hold on entry_lines[1558]/SI behind such a split,
-# and the route then read -10.5 ps; estimated, the session reads -3.8 ps and repairs it.
-source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
-set estimated [dict create]
-foreach inst [eco_arriving_changes [ord::get_db_block] $input] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set estimated [$net getName] 1
-  }
-}
-foreach name [dict keys $estimated] { est::estimate_parasitic_net [sta::find_net $name] }
-puts "eco_corner: [dict size $estimated] nets on the changed cells estimated from the placement"
+# The clock nets on the cells that the session before added and left unrouted carry that session's
+# input extraction, made before the change: a net that a clock split cut in two still holds the
+# wire to the sinks it lost, and none to the new buffer. In closure-67587c7 the fast session read
+# +31.5 ps of hold on entry_lines[1558]/SI behind such a split, and the route then read -10.5 ps
+# (runs/eco-corner.rst, probe c6). Those nets are estimated from the placement; the session then
+# reads -3.8 ps there and repairs it. The estimate of every net comes first, since the estimate of
+# one net alone crashes the timer (computeAverageCutResistance), and the extraction then replaces
+# it on every net that it holds. So a session after a split also estimates the other new nets and
+# the nets that its repairs change from the placement, where they have no wire otherwise (EST-0027,
+# wire load models); with every new net estimated, the ctrl configuration registers of
+# release-22ca9d3 read 29 ps more path delay than their route gave. A session after no split reads
+# the extraction alone, as before: in one that splits, the estimate stopped the slew repair
+# (EST-0104, inconsistent parasitics state).
+foreach name $estimated { est::estimate_parasitic_net [sta::find_net $name] }
+puts "eco_corner: [llength $estimated] clock nets on new cells estimated from the placement"
 
 proc eco_report {label} {
   puts "eco_corner: $label at $::corner"
@@ -92,7 +97,7 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
   set extra_nets [split_clock_nets $::env(ECO_CLOCK_SLEW)]
 }
 
-repair_design -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 if {[env_var_equals ECO_SETUP 1]} {
   set setup_args {}
   append_env_var setup_args SKIP_PIN_SWAP -skip_pin_swap 0
@@ -125,6 +130,11 @@ if {[env_var_equals ECO_ROUTE none]} {
   file copy -force [file rootname $input].spef [file rootname $output].spef
   set file [open [file rootname $output].changed w]
   foreach inst [concat [eco_arriving_changes $block $input] $changed_insts] { puts $file [$inst getName] }
+  close $file
+  set file [open [file rootname $output].new w]
+  foreach inst [concat [eco_arriving_changes $block $input new] [eco_new_insts $block $before]] {
+    puts $file [$inst getName]
+  }
   close $file
   puts "eco_corner: route left to the next session"
   exit
