@@ -155,11 +155,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Write the routed database before the extraction. extract_parasitics rewrites the wires: on
+# release-22ca9d3's flow route it took off all 85,003 patches of the router and left 218 segments
+# with a zero end extension, which the GDS draws shorter than the database. Written after it, that
+# run's ECO database missed the M2 minimum area 12,404 times in signoff's routing check, failed
+# its DRC deck, and lacked 6 M2 stubs in the GDS (runs/release-22ca9d3.rst).
+orfs_write_db $output
+
 # Extract the result for the next stage and report it on its own wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file rootname $output].spef
 read_spef [file rootname $output].spef
 eco_report after
-
-orfs_write_db $output
