@@ -832,9 +832,13 @@ tree the route took a median 16.2 ps, 36.4 ps at the 90th percentile, 51.3
 ps at the 99th and 81.7 ps at most, so a tree repaired to 20 ps left 17
 endpoints short by up to 40.6 ps. At 40 ps about one critical endpoint in
 ten can still end short, by less than about 40 ps, and the ECO repairs those
-on the route's own extraction. The ECO repairs with 20 ps
+on the route's own extraction. The ECO repairs with 30 ps
 (``ECO_SETUP_MARGIN``), since it reads the extraction of every net that it
-does not change. Signal nets
+does not change but routes every net again: in run release-22ca9d3 its
+route moved the worst endpoints repaired to 20 ps by up to 21 ps at SS,
+and an endpoint repaired to 5 ps of hold by 5.7 ps at FF, so its hold
+margin is 10 ps (``ECO_HOLD_MARGIN``) and its slew margin 10%
+(``ECO_SLEW_MARGIN``). Signal nets
 are repaired with a 20% margin on the slew limit after the tree: the net
 from ``scan_in[7]`` to the first register of its chain, 115 um east, passed
 in the estimate and read 0.342 ns after routing (limit 0.32 ns).

@@ -78,9 +78,13 @@ export TREE_SLEW_MARGIN = 20
 # endpoints, 2,081 of which met hold already, and put 2,283 buffers into the full west band
 # (runs/release-90b3110.rst). The ECO after routing repairs what extraction shows.
 export HOLD_SLACK_MARGIN = 5
-# Setup margins for the route's loss after the tree and after an ECO round (doc/plan.rst, Clock tree)
+# Setup margins for the route's loss after the tree and after an ECO round (doc/plan.rst, Clock tree).
+# With 20 ps, release-22ca9d3's ECO route took its first round's worst repaired endpoint from +17.5
+# to -3.86 ps, and its second round's from +10.1 to -1.0 ps; the hold margin of 5 ps left one scan
+# input at -0.7 ps at FF after the second route (runs/release-22ca9d3.rst).
 export SETUP_SLACK_MARGIN = 40
-export ECO_SETUP_MARGIN = 20
+export ECO_SETUP_MARGIN = 30
+export ECO_HOLD_MARGIN = 10
 # Slew margin of the ECO's repair (percent of the limit). The route after release-22ca9d3's first
 # round put 26 pins at SS up to 4.3% over the limit that its repair, without a margin, had left them
 # under (runs/release-22ca9d3.rst).

@@ -104,7 +104,7 @@ if {[env_var_equals ECO_SETUP 1]} {
   append_env_var setup_args SKIP_GATE_CLONING -skip_gate_cloning 0
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal {*}$setup_args -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Legalize only new, resized and moved cells
 eco_legalize $block $before
