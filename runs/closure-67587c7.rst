@@ -230,6 +230,14 @@ pending rows of 67587c7:
   passed; failed: routing, drc, lvs, clocks, record; open: slack,
   electrical``.
 
+Correction (release-22ca9d3): the ECO session wrote its database after
+``extract_parasitics``, which takes the router's patches off the wires and
+leaves stubs with a zero end extension. release-22ca9d3, whose ECO routes
+ended with no violation, failed routing, DRC and LVS with the same kinds of
+markers (14,110 V1 enclosures by M2, M2 objects missing from the GDS). So
+the markers above come at least in part from that, not only from the
+unfinished route; the route's own 2,356 violations stand.
+
 =========================================  ==============  ===============
 signoff (ps)                                flow's route    after the ECO
 =========================================  ==============  ===============

@@ -223,6 +223,32 @@ Setup came out 13.4 ps worse than with the earlier scripts (-51.55 ps), on
 session. That tree used the gate balance of c7bae71, before the generated
 clocks were deleted for its measurement (3e6b272).
 
+Tree on release-22ca9d3's base
+------------------------------
+
+At df0a53b, ``make place VARIANT=strip NUM_CORES=2
+STRIP_BASE=<release-22ca9d3's base results>`` and ``make cts VARIANT=strip
+NUM_CORES=2`` ran from the netlist, chains and floorplan of the clean run
+release-22ca9d3 (which placed the base as release-67a4c07 did). The
+placement's repair read -0.49 ps in its two-corner estimate. The tree stage
+took 15.8 minutes and read, after its repair to the 40 ps margin (304
+endpoints within it; 343 cells resized, 296 of them to a faster threshold
+voltage, 4 buffers)::
+
+    post_cts: after repair
+    worst slack max -21.37
+    tns max -124.60
+    worst slack min -131.24
+    tns min -141.82
+
+    port clocks: ctrl slow: mean insertion 304.0 ps over 102 registers; 101 port registers from -1.5 to +3.2 ps of it
+    port clocks: core slow: mean insertion 286.5 ps over 7462 registers; 205 port registers from -14.6 to +30.2 ps of it
+
+The hold figure is the false fast-corner endpoint ``read_word[8]/SI`` of
+the two-corner session, as in the base. The strip's tree at c7bae71, on the
+same base netlist with a 20 ps setup margin, read -65.0 ps (TNS -1,318 ps).
+The strip was not routed.
+
 Not run or not checked
 ----------------------
 

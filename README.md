@@ -11,7 +11,7 @@ base and a strip outline.
 
 ![Routed base layout: signal wires by layer over the macros](doc/images/isere_spp_routed.png)
 
-*The routed base layout of run release-67a4c07 after its ECO
+*The routed base layout of run release-22ca9d3 after its second ECO round
 (`make routed-image VARIANT=base-eco`): macros in grey, signal wires on M2
 (green), M3 (pink), M4 (blue), M5 (orange), M6 (violet) and M7 (red). West
 is left.*
@@ -26,58 +26,60 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 The design is **not signed off**. The RTL, the reference model and the
 testbench are complete at full size, and the RTL is frozen. `make signoff`
 runs in one go from a clean checkout, from synthesis to the hand-off views.
-Its last full pass is [release-67a4c07](runs/release-67a4c07.rst) (4 h 7 min
-at 14 threads). The closure work since then is recorded in
-[closure-67587c7](runs/closure-67587c7.rst), a run of the new tree stage,
-route and ECO on that release's placement, which is not a clean
-`make signoff`. The strip revision runs through its clock tree
+Its last full pass is [release-22ca9d3](runs/release-22ca9d3.rst) (14
+threads, two ECO rounds), which ended `SIGNOFF FAIL` with 22 checks passed.
+The strip revision runs through its clock tree
 ([place-strip](runs/place-strip.rst)) and is not routed. Every open item
 stands in [signoff/pending](signoff/pending).
 
-Closed at release-67a4c07: routing, DRC and LVS with no violation, equivalence
-of the final netlist to the RTL, the gate-level runs, coverage and mutants,
-power and static drop, the floorplan and scan checks, and hold in func mode
-at every corner. Closed since, on the closure run's route: the clock-pin
-slew behind the entry gates (51.7 ps at TT) with every clocks item, the slew
-of `read_word[8]/SI`, and the setup misses of the macro reads.
+Closed at release-22ca9d3: the clock tree (clock-pin slew 46.2 ps at TT,
+port registers within 22.2 ps of the mean), every slew and capacitance pin,
+shift-mode hold on the AXI inputs, setup and hold at TT, setup at FF,
+equivalence of the final netlist to the RTL, the gate-level runs, coverage
+and mutants, power and static drop, the outline goal, and the project's
+floorplan, scan and final checks with both simulations on the final
+netlist.
 
-Open: setup in func mode at SS (-18.4 ps on 10 endpoints after one ECO
-round of the closure run, whose route ended with 2,356 violations because it
-took up only part of the design; the ECO now routes every net again), func
-hold at FF on scan inputs (-10.5 ps), four pins over the slew limit, and the
-strip revision from its clock tree on. Shift-mode hold on the AXI inputs is
-met after that ECO round.
+Open:
+- setup in func mode at SS, -1.0 ps on one endpoint (`pf_ready` into the
+  issue queue's `head[7]`, a register clocked 51.7 ps before the core
+  mean);
+- hold at FF, -0.7 ps on one scan input;
+- routing, DRC and LVS. The router ended with no violation, but the ECO
+  wrote its database after the parasitics extraction, which strips the
+  router's min-area patches (12,404 M2 minimum-area markers in signoff's
+  routing check, 6 M2 stubs missing from the GDS). The ECO writes it before
+  the extraction since 6f502d0; that has not run yet;
+- the strip revision from its clock tree on.
 
-Base figures are from the last full `make signoff` (67a4c07) unless the row
-names the closure run, whose tree, route and ECO ran on that release's
-placement with the current scripts. The strip has run through its clock
-tree only.
+Base figures are from release-22ca9d3 unless the row names another run.
+The strip has run through its clock tree only.
 
 | Target | Specification | Base | Strip | Run |
 | --- | --- | --- | --- | --- |
-| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | release: -68.6 ps in func at SS after the ECO, 25 endpoints, from macro reads; closure route before its ECO: -40.6 ps on 17 endpoints, none from a macro read, and -18.4 ps on 10 after one ECO round; +81.8 ps at TT, +125.1 ps at FF before the ECO (macro timing from typical-only models, an estimate) | -65.0 ps after the tree's repair with the current tree scripts (estimate; -51.6 ps with the strip's first scripts) | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| Hold | no violation at FF | release after the ECO: func met at every corner (+1.5 ps at FF), shift -68.5 ps at SS on AXI inputs; closure route before its ECO: shift -68.6 ps at SS, func -13.9 ps at FF; after one ECO round shift met, func -10.5 ps at FF | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst) |
-| Clock tree | balanced, port registers near the mean | closure route: clock-pin slew 51.7 ps at TT (limit 60), core port registers within 23.5 ps of the mean at SS (window 45.5), skew 143.0 ps; the clocks check passes | port registers -30.8 to +26.6 ps of the mean at SS after the tree (estimate) | ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 1 lockup latch (`make check-final`); `make scan-sim` passes on the final netlist | the base's chains, held cell for cell by `make check-floorplan VARIANT=strip` | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | -1.0 ps in func at SS after two ECO rounds, 1 of 16,082 endpoints (`pf_ready` into `head[7]`); +78.8 ps at TT, +122.8 ps at FF; -34.8 ps on the flow's route before the ECO (one-corner timing) | -21.4 ps after the tree's repair on release-22ca9d3's base (estimate, TNS -124.6 ps) | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); df0a53b, [place-strip](runs/place-strip.rst) |
+| Hold | no violation at FF | -0.7 ps at FF in func and shift on 1 scan input; +8.4 ps at SS and +6.0 ps at TT in func; shift-mode hold on the AXI inputs met (was -67.2 ps on the flow's route) | not routed | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst) |
+| Clock tree | balanced, port registers near the mean | clock-pin slew 46.2 ps at TT (limit 60), core port registers within 22.2 ps of the mean at SS (window 45.45), ctrl within 2.8 ps, skew 136.4 ps; the clocks check passes | port registers -14.6 to +30.2 ps of the mean at SS after the tree (estimate) | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); df0a53b, [place-strip](runs/place-strip.rst) |
+| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 1 lockup latch (`make check-final`); `make scan-sim` passes on the final netlist | the base's chains, held cell for cell by `make check-floorplan VARIANT=strip` | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
 | Accesses per cycle | at least 0.5 | 0.5 | the same RTL | 04fee75, bench `+test=workload` |
 | Evaluations per access | at least 2.0 | 2.0 | the same RTL | 04fee75, bench `+test=workload` |
 | Latency, access to first prefetch | at most 12 cycles | 11 cycles | the same RTL | 04fee75, bench `+test=latency` |
-| Cells | about 35,000 placed at `QUEUE_DEPTH` 96 (plan, Planned size; the requirements' 50,000 was an estimate) | 35,005 placed, 39,063 after the tree and the ECO | 35,174 placed, 39,007 after the tree | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| Starting utilization | 50% base, 55% strip | 50.00% (5,683 um2 of cells, 8,100 um2 of macros, 19,467 um2 of core) | 55.00% (161.784 by 113.940 um core) | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| Outline | about 1.5:1, west edge short; die at most 20,300 um2 (base) | 170.9 by 113.9 um core, 20,087 um2 die | 163.944 by 116.100 um die, 19,034 um2 | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| SLVT share | at most 32% of cells | 8.9% of 39,063 cells (`make check-final`) | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-| Static IR drop | 2.5% per rail | 1.17% VDD at the workload's 107.4 mW (signoff `ir` and `power`) | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst) |
-| Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl` on the routed database | held on the placed database, west and south pins against the base's | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` and signoff `routing` | held by `scripts/check_floorplan.tcl` | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| Routing, DRC, LVS | no violation | release: no router violation, signoff routing, DRC (44 of 216 windows) and LVS pass; closure: the flow's route reached no violation after 8 passes, its ECO's partial route ended with 2,356 | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst) |
-| Electrical | Liberty's slew, capacitance and fanout | release: 1 pin over (read_word[8]/SI, 0.342 ns); closure route before its ECO: that pin under the limit, 51 scan enable pins of the entry gates over (0.498 ns); after one ECO round 4 pins over (0.390 ns) | not routed | 67a4c07, [release-67a4c07](runs/release-67a4c07.rst); ff0fbaa, [closure-67587c7](runs/closure-67587c7.rst) |
+| Cells | about 35,000 placed at `QUEUE_DEPTH` 96 (plan, Planned size; the requirements' 50,000 was an estimate) | 35,005 placed, 38,778 after the route, 39,079 after the ECO | 35,174 placed, 39,007 after the tree | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Starting utilization | 50% base, 55% strip | 50.00% (5,683 um2 of cells, 8,100 um2 of macros, 19,467 um2 of core) | 55.00% (161.784 by 113.940 um core) | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Outline | about 1.5:1, west edge short; die at most 20,300 um2 (base) | 170.9 by 113.9 um core, 20,087 um2 die (signoff `goals` passes) | 163.944 by 116.100 um die, 19,034 um2 | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| SLVT share | at most 32% of cells | 9.0% of cells (`make check-final`) | not routed | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst) |
+| Static IR drop | 2.5% per rail | 1.16% VDD, 0.96% VSS at the workload's 107.4 mW (signoff `ir` and `power`) | not routed | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst) |
+| Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl` on the routed database | held on the placed database, west and south pins against the base's | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` | held by `scripts/check_floorplan.tcl` | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Routing, DRC, LVS | no violation | not met: each route ended with no router violation, but the ECO's database, written after the extraction, lost the router's patches (signoff routing 24,554 markers, DRC 14,110 V1 enclosures and others, 6 M2 stubs missing from the GDS); fixed in 6f502d0, not yet run | not routed | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst) |
+| Electrical | Liberty's slew, capacitance and fanout | no pin over at any corner (worst slew 0.2996 ns at SS, limit 0.32) | not routed | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst) |
 
 ## Verification
 
 The bench (`tb/`) checks every output of the block in every cycle against the
 cycle-accurate reference model (`model/`), written from the specification, in
 twelve runs that take under a second together. The figures below come from
-the signoff run of release-67a4c07 on the RTL of 909b60f (the current RTL),
+the signoff run of release-22ca9d3 on the RTL of 909b60f (the current RTL),
 its synthesized netlist and the final netlist of that run; the bench,
 mutants and coverage run again in every CI run.
 
@@ -86,10 +88,10 @@ mutants and coverage run again in every CI run.
 | `signoff --only lock,design,bench` | pass, twelve runs |
 | Coverage (`--only coverage`) | 100% of lines (698) and branches (330) |
 | Mutants (`--only mutants`) | 29 of 30 caught over all modules, 20 of 20 in control logic |
-| Gate-level runs (`--only gatesim`) | all twelve runs pass on the synthesized netlist and on the final netlist of release-67a4c07, from three random starts and from all ones |
-| Equivalence (`--only equiv,rtl`) | the final netlist of release-67a4c07 proved equal to the synthesized netlist (7,564 registers, 89 outputs, 925 macro inputs) and to the RTL, in functional mode |
-| Scan shift simulation (`make scan-sim`) | passes on the final netlist of release-67a4c07, every chain at its length and inversion; its two planted faults fail |
-| Four-state simulation (`make four-state-sim`) | passes on the final netlist of release-67a4c07: no control output unknown after reset; its planted fault fails |
+| Gate-level runs (`--only gatesim`) | all twelve runs pass on the synthesized netlist and on the final netlist of release-22ca9d3, from three random starts and from all ones |
+| Equivalence (`--only equiv,rtl`) | the final netlist of release-22ca9d3 proved equal to the synthesized netlist (7,564 registers, 89 outputs, 925 macro inputs) and to the RTL, in functional mode |
+| Scan shift simulation (`make scan-sim`) | passes on the final netlist of release-22ca9d3, every chain at its length and inversion; its two planted faults fail |
+| Four-state simulation (`make four-state-sim`) | passes on the final netlist of release-22ca9d3: no control output unknown after reset; its planted fault fails |
 
 The one surviving mutant inverts the clock at the clock gate of one issue-queue
 entry, which then loads half a cycle early with the same data; no zero-delay
