@@ -240,7 +240,11 @@ extraction. No route has run with that change.
 
 On the flow's own route of this run (``-D variant=base``, database written
 before its extraction), ``signoff run --only routing`` passed every item
-(6 of 6, 323 s at eight threads).
+(6 of 6, 323 s at eight threads), and ``signoff run --only drc,lvs`` passed
+both: DRC with no marker in the judged rules (the deck on 44 of 216
+windows; 40,612 markers in 18 rules that stock blocks break too, not
+judged) and LVS with every item (7 of 7). So the route itself is clean, and
+the failures above are the ECO's database.
 
 Project checks and views
 ------------------------

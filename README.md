@@ -48,8 +48,10 @@ Open:
 - routing, DRC and LVS. The router ended with no violation, but the ECO
   wrote its database after the parasitics extraction, which strips the
   router's min-area patches (12,404 M2 minimum-area markers in signoff's
-  routing check, 6 M2 stubs missing from the GDS). The ECO writes it before
-  the extraction since 6f502d0; that has not run yet;
+  routing check, 6 M2 stubs missing from the GDS). The flow's own route of
+  that run, written before its extraction, passes signoff's routing, DRC
+  and LVS. The ECO writes its database before the extraction since
+  6f502d0; that has not run yet;
 - the strip revision from its clock tree on.
 
 Base figures are from release-22ca9d3 unless the row names another run.
