@@ -247,7 +247,13 @@ voltage, 4 buffers)::
 The hold figure is the false fast-corner endpoint ``read_word[8]/SI`` of
 the two-corner session, as in the base. The strip's tree at c7bae71, on the
 same base netlist with a 20 ps setup margin, read -65.0 ps (TNS -1,318 ps).
-The strip was not routed.
+
+The global route of that tree (``make flow-do-5_1_grt VARIANT=strip
+NUM_CORES=8``, at c37a101, whose global-route inputs are those of
+df0a53b) took 8.5 minutes and 5 extra iterations, and ended with no
+overflow on any layer (M3 the fullest at 62.5%), 557,653 um of guides for
+39,138 nets; the base's took one extra iteration for 540,076 um. The strip
+was not routed in detail.
 
 Not run or not checked
 ----------------------

@@ -28,8 +28,8 @@ testbench are complete at full size, and the RTL is frozen. `make signoff`
 runs in one go from a clean checkout, from synthesis to the hand-off views.
 Its last full pass is [release-22ca9d3](runs/release-22ca9d3.rst) (14
 threads, two ECO rounds), which ended `SIGNOFF FAIL` with 22 checks passed.
-The strip revision runs through its clock tree
-([place-strip](runs/place-strip.rst)) and is not routed. Every open item
+The strip revision runs through its clock tree and global route
+([place-strip](runs/place-strip.rst)) and is not routed in detail. Every open item
 stands in [signoff/pending](signoff/pending).
 
 Closed at release-22ca9d3: the clock tree (clock-pin slew 46.2 ps at TT,
@@ -52,10 +52,10 @@ Open:
   that run, written before its extraction, passes signoff's routing, DRC
   and LVS. The ECO writes its database before the extraction since
   6f502d0; that has not run yet;
-- the strip revision from its clock tree on.
+- the strip revision from its detailed route on.
 
 Base figures are from release-22ca9d3 unless the row names another run.
-The strip has run through its clock tree only.
+The strip has run through its clock tree and global route only.
 
 | Target | Specification | Base | Strip | Run |
 | --- | --- | --- | --- | --- |
@@ -73,7 +73,7 @@ The strip has run through its clock tree only.
 | Static IR drop | 2.5% per rail | 1.16% VDD, 0.96% VSS at the workload's 107.4 mW (signoff `ir` and `power`) | not routed | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst) |
 | Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl` on the routed database | held on the placed database, west and south pins against the base's | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
 | Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` | held by `scripts/check_floorplan.tcl` | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| Routing, DRC, LVS | no violation | not met: each route ended with no router violation, but the ECO's database, written after the extraction, lost the router's patches (signoff routing 24,554 markers, DRC 14,110 V1 enclosures and others, 6 M2 stubs missing from the GDS); fixed in 6f502d0, not yet run | not routed | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst) |
+| Routing, DRC, LVS | no violation | not met: each route ended with no router violation, but the ECO's database, written after the extraction, lost the router's patches (signoff routing 24,554 markers, DRC 14,110 V1 enclosures and others, 6 M2 stubs missing from the GDS); fixed in 6f502d0, not yet run | global route without overflow (5 extra iterations); not routed in detail | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); c37a101, [place-strip](runs/place-strip.rst) |
 | Electrical | Liberty's slew, capacitance and fanout | no pin over at any corner (worst slew 0.2996 ns at SS, limit 0.32) | not routed | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst) |
 
 ## Verification
