@@ -838,7 +838,30 @@ does not change but routes every net again: in run release-22ca9d3 its
 route moved the worst endpoints repaired to 20 ps by up to 21 ps at SS,
 and an endpoint repaired to 5 ps of hold by 5.7 ps at FF, so its hold
 margin is 10 ps (``ECO_HOLD_MARGIN``) and its slew margin 10%
-(``ECO_SLEW_MARGIN``). Signal nets
+(``ECO_SLEW_MARGIN``).
+
+A register whose setup the tree's repair leaves under the 40 ps margin is
+then clocked later, where it has the room: its clock pin moves behind an
+LVT buffer of its own (drive 4), fed from its leaf net, if the paths that it
+launches keep the margin plus the step (30 ps at SS) and its hold at D the
+hold margin plus the step, and, for a register on a port path, if its clock
+arrival stays within 25 ps after the mean at every corner (signoff's window
+is 5% of the period, 45.45 ps, and the route moved those arrivals by up to
+16 ps from the tree's estimate in release-22ca9d3). A step is taken back
+unless it raised the register's setup and kept those margins. The repair
+does not run again after the step: on the tree of 72c58c0 a second run
+found only a scan input of the ``ctrl`` group under its margin and swapped
+five buffers at the root of the clock tree to SLVT for it, which moved
+both clocks' mean arrival by 10 ps. ``pf_ready`` is the reason: it arrives 590 ps
+into the cycle, and its paths into the issue queue's head pointer take six
+levels; ``head[7]`` ended 16.5 ps above 0 after the tree's repair, every
+cell on its path SLVT, and missed by 1.0 ps in signoff after two ECO rounds
+in release-22ca9d3. On that tree the step took it to +39.7 ps (launched
+paths from 191.8 to 165.9 ps, hold from 47.6 to 38.7 ps). The staged-line
+registers on the same input already sit 22 to 28 ps after the mean and stay
+where they are.
+
+Signal nets
 are repaired with a 20% margin on the slew limit after the tree: the net
 from ``scan_in[7]`` to the first register of its chain, 115 um east, passed
 in the estimate and read 0.342 ns after routing (limit 0.32 ns).

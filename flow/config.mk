@@ -83,6 +83,14 @@ export HOLD_SLACK_MARGIN = 5
 # to -3.86 ps, and its second round's from +10.1 to -1.0 ps; the hold margin of 5 ps left one scan
 # input at -0.7 ps at FF after the second route (runs/release-22ca9d3.rst).
 export SETUP_SLACK_MARGIN = 40
+# Useful skew after the tree's repair (flow/scripts/clock_registers_late.tcl): a register still under
+# the setup margin is clocked behind a buffer of its own where its launched paths and hold have the
+# room for the step (ps at SS, the buffer's delay with margin), and a register on a port path only
+# while it ends at most the limit (ps) after the clock's mean, within signoff's 45.45 ps window
+# less the 16 ps that the route moved those arrivals from the tree's estimate in release-22ca9d3.
+export LATE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export LATE_CLOCK_STEP = 30
+export LATE_CLOCK_PORT_LIMIT = 25
 export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN = 10
 # Slew margin of the ECO's repair (percent of the limit). The route after release-22ca9d3's first

@@ -117,8 +117,18 @@ report_clock_skew
 repair_design -slew_margin $::env(TREE_SLEW_MARGIN) -verbose
 repair_timing_helper
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
+
+# Clock registers later where the repair stopped under the setup margin and they have the room
+# (flow/scripts/clock_registers_late.tcl). The repair does not run again after it: a second run on
+# the tree of 72c58c0 found only the ctrl group's scan input read_word[8]/SI left under its margin
+# and swapped five buffers at the root of the clock tree to SLVT for it, which moved the mean
+# arrival of both clocks by 10 ps. The step keeps hold at D over the margin, and what it costs at
+# the scan inputs is repaired by the ECO on the routed design.
+source $::env(PROJECT_DIR)/flow/scripts/clock_registers_late.tcl
+delay_late_registers $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(LATE_CLOCK_BUFFER) \
+  $::env(LATE_CLOCK_STEP) $::env(LATE_CLOCK_PORT_LIMIT)
+check_placement -verbose
 
 puts "post_cts: after repair"
 report_worst_slack -max
