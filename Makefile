@@ -49,8 +49,13 @@ place: strip-inputs
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_placed.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
 	cmp -s $(PLACED) $(RESULTS)/3_place.odb || cp -p $(PLACED) $(RESULTS)/3_place.odb
 
-cts:
+# The tree starts from the strip's placement, which is made once in a build: make place VARIANT=strip
+# makes it again.
+cts: $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
+
+$(RESULTS)/3_place.odb:
+	$(MAKE) place VARIANT=$(VARIANT)
 endif
 
 # Detailed-route passes, the flow's own limit unless given. The router stops there with what
@@ -288,13 +293,22 @@ test-check-final:
 	grep -q "^FAIL cells:slvt:" $(CHECK_DIR)/slvt_fault.log
 	@echo "test-check-final: the SLVT fault fails cells:slvt as it should"
 
-# Sign-off: the flow to GDS and its timing ECO, the signoff command on every check in both modes
+# Sign-off of both revisions, the base first, since the strip starts from the base's netlists and
+# placement and its sign-off compares it with the base's signed database. REVISIONS=strip signs one.
+# For each: the flow to GDS and its timing ECO, the signoff command on every check in both modes
 # for the ECO's design, the project's own checks, then the hand-off views. Every step runs, and the
 # target fails if any of them failed.
+REVISIONS ?= base strip
 SIGNED = $(ECO_VARIANT)
 SIGNED_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(SIGNED)
-.PHONY: signoff
+.PHONY: signoff signoff-revision
 signoff:
+	@status=0; \
+	for revision in $(REVISIONS); do $(MAKE) signoff-revision VARIANT=$$revision || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a revision failed, see above"; fi; \
+	exit $$status
+
+signoff-revision:
 	$(MAKE) gds
 	$(MAKE) eco
 	@status=0; \
@@ -308,7 +322,7 @@ signoff:
 	$(MAKE) test-scan-sim test-four-state-sim || status=1; \
 	$(MAKE) timing-final VARIANT=$(SIGNED) || status=1; \
 	$(MAKE) views || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: some step failed, see above"; fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff: some step of $(VARIANT) failed, see above"; fi; \
 	exit $$status
 
 .PHONY: clean-flow

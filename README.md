@@ -132,7 +132,7 @@ Other targets:
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow's stages for `VARIANT` (base, or `strip` from the base's results, which `STRIP_BASE` can name) |
 | `make eco` | the timing ECO on the routed database, in rounds of one session a corner, as `VARIANT-eco` |
-| `make signoff` | the flow to GDS, the ECO, `signoff run` on every check of the ECO's design, the final checks, both simulations on the final netlist, `make timing-final` and `make views`; it fails if any step fails |
+| `make signoff` | for the base, then the strip (`REVISIONS=strip` signs one): the flow to GDS, the ECO, `signoff run` on every check of the ECO's design, the final checks, both simulations on the final netlist, `make timing-final` and `make views`; it fails if any step fails |
 | `make views` | the hand-off views of the signed design: GDS, abstract, timing models for SS, TT and FF, netlists, parasitics, constraints, sign-off configuration, pin order and macro placement |
 | `make check-floorplan`, `check-final`, `scan-sim`, `four-state-sim` | the project's own checks, each with its planted faults (`test-` targets) |
 | `make setup-breakdown` | the failing setup paths of a routed design broken into clock, macro, wire and logic delay, checked against signoff's slacks |
