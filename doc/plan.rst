@@ -838,7 +838,19 @@ does not change but routes every net again: in run release-22ca9d3 its
 route moved the worst endpoints repaired to 20 ps by up to 21 ps at SS,
 and an endpoint repaired to 5 ps of hold by 5.7 ps at FF, so its hold
 margin is 10 ps (``ECO_HOLD_MARGIN``) and its slew margin 10%
-(``ECO_SLEW_MARGIN``).
+(``ECO_SLEW_MARGIN``), on capacitance too. The fast session sees no
+slow-corner setup, and a delay it adds costs two to three times as much at
+SS: in run release-72c58c0 its last round put two HB4xp67 cells (132 and
+84 ps at SS) on a path into a weight bank's address that the slow session
+had left at +18.5 ps, and signoff read -113 ps there. So the fast session
+repairs with buffers only, first to 5 ps everywhere
+(``ECO_GUARD_HOLD_MARGIN``, the margin of release-22ca9d3, whose hold
+buffers broke no setup), then to 10 ps with the nets of every path that the
+slow session left within 60 ps of setup held (``ECO_GUARD_SLACK``). Replayed
+on that run's second round without its route, this left +11.5 ps of setup at
+SS where the delay cells had left -216 ps. ``repair_design`` uses no delay
+cells: in the same run it drove a 115 um net from an HB1xp67, 0.66 ns of
+slew at SS.
 
 A register whose setup the tree's repair leaves under the 40 ps margin is
 then clocked later, where it has the room: its clock pin moves behind an

@@ -93,6 +93,12 @@ export LATE_CLOCK_STEP = 30
 export LATE_CLOCK_PORT_LIMIT = 25
 export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN = 10
+# The fast session repairs hold to ECO_GUARD_HOLD_MARGIN on the paths that the slow session left
+# within ECO_GUARD_SLACK of setup at SS, and to ECO_HOLD_MARGIN elsewhere (flow/scripts/eco_corner.tcl).
+# Two BUFx2 cost about 50 ps at SS; release-72c58c0's last fast session broke setup at SS by 113 ps on
+# a path that the slow session had left at +18.5 ps.
+export ECO_GUARD_SLACK = 60
+export ECO_GUARD_HOLD_MARGIN = 5
 # Slew margin of the ECO's repair (percent of the limit). The route after release-22ca9d3's first
 # round put 26 pins at SS up to 4.3% over the limit that its repair, without a margin, had left them
 # under (runs/release-22ca9d3.rst).

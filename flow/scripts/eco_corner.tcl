@@ -65,6 +65,25 @@ proc eco_report {label} {
 }
 eco_report before
 
+# The nets of the paths within ECO_GUARD_SLACK (ps) of setup at this corner, beside the output
+# (.guard), for the next session's hold repair
+proc eco_write_guard {output} {
+  set guard [dict create]
+  set paths 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_GUARD_SLACK)] {
+    incr paths
+    foreach pin [[$path path] pins] {
+      set net [$pin net]
+      if {$net ne "NULL" && $net ne ""} { dict set guard [get_full_name $net] 1 }
+    }
+  }
+  set file [open [file rootname $output].guard w]
+  foreach name [dict keys $guard] { puts $file $name }
+  close $file
+  puts "eco_corner: $paths endpoints within $::env(ECO_GUARD_SLACK) ps of setup, [dict size $guard] nets on their paths"
+}
+
 # Pass the design on when this corner is met: slack, slew, capacitance and the clock pins' slew
 set clock_slew_misses 0
 if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
@@ -80,6 +99,7 @@ if {$setup_met && [sta::worst_slack_cmd min] >= 0 && $clock_slew_misses == 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
     && ![llength $unrouted]} {
   puts "eco_corner: nothing to repair at $corner"
+  if {[env_var_equals ECO_SETUP 1]} { eco_write_guard $output }
   file copy -force $input $output
   file copy -force [file rootname $input].spef [file rootname $output].spef
   exit
@@ -97,14 +117,48 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
   set extra_nets [split_clock_nets $::env(ECO_CLOCK_SLEW)]
 }
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+# Delay cells serve hold repair only. In release-72c58c0 the slow session's repair_design drove the
+# 115 um net to u_axi_regs.read_word[8]/D from an HB1xp67 (wire9279), which signoff read at 0.66 ns
+# of slew at SS and 25.7 fF (limits 0.32 ns, 23.04 fF).
+set delay_cells {HB*}
+set_dont_use $delay_cells
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+unset_dont_use $delay_cells
 if {[env_var_equals ECO_SETUP 1]} {
   set setup_args {}
   append_env_var setup_args SKIP_PIN_SWAP -skip_pin_swap 0
   append_env_var setup_args SKIP_GATE_CLONING -skip_gate_cloning 0
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal {*}$setup_args -verbose
 }
+
+# Hold. A session after a slow one (the fast session) sees no slow-corner setup, and what it puts on
+# a path costs that path two to three times as much at SS. In release-72c58c0 the last fast session
+# put two HB4xp67 on the path from u_weights_pc.writeback_word[0] into its bank's addr_in[0], which
+# the slow session had left at +18.5 ps, and signoff read -113 ps there at SS (8 endpoints missed,
+# all into that bank's address). So a session that does not repair setup repairs hold with buffers
+# only, and after a slow session first to the guard margin everywhere (ECO_GUARD_HOLD_MARGIN, the
+# margin of release-22ca9d3, whose hold buffers broke no setup at SS), then to the full margin with
+# the nets of the paths that the slow session left within ECO_GUARD_SLACK of setup (its .guard list)
+# held untouched.
+set guard {}
+set guard_list [file rootname $input].guard
+if {![env_var_equals ECO_SETUP 1]} { set_dont_use $delay_cells }
+if {![env_var_equals ECO_SETUP 1] && [file exists $guard_list]} {
+  set missing 0
+  set file [open $guard_list]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {$name eq ""} continue
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} { incr missing; continue }
+    lappend guard $net
+  }
+  close $file
+  puts "eco_corner: [llength $guard] nets of setup-critical paths held in the second hold pass, $missing gone"
+  repair_timing -hold -hold_margin $::env(ECO_GUARD_HOLD_MARGIN) -verbose
+  if {[llength $guard]} { set_dont_touch $guard }
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {[llength $guard]} { unset_dont_touch $guard }
 
 # Legalize only new, resized and moved cells
 eco_legalize $block $before
@@ -116,6 +170,7 @@ dict for {name net} $extra_nets { dict set changed $name $net }
 # A corner with nothing repaired passes the design on as it is
 if {![llength $changed_insts] && ![dict size $changed] && ![llength $unrouted]} {
   puts "eco_corner: nothing changed at $corner"
+  if {[env_var_equals ECO_SETUP 1]} { eco_write_guard $output }
   file copy -force $input $output
   file copy -force [file rootname $input].spef [file rootname $output].spef
   exit
@@ -136,6 +191,7 @@ if {[env_var_equals ECO_ROUTE none]} {
     puts $file [$inst getName]
   }
   close $file
+  if {[env_var_equals ECO_SETUP 1]} { eco_write_guard $output }
   puts "eco_corner: route left to the next session"
   exit
 }
