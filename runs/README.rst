@@ -9,7 +9,7 @@ without taps, endcaps and macros. For a routed run the timing is from the
 flow's extraction, and the signoff figures are named. A record of each run
 stands beside this file. ``signoff.csv`` holds the figures of the last
 ``signoff run --record`` and is written by that command: the rows named
-``isere_spp-base-eco`` come from release-22ca9d3, those named
+``isere_spp-base-eco`` come from release-72c58c0, those named
 ``isere_spp-base`` from release-8d926b4 before its ECO.
 
 .. list-table::
@@ -326,6 +326,16 @@ stands beside this file. ``signoff.csv`` holds the figures of the last
      - 0 after the eighth pass (flow route and each ECO route); signoff's check: 24,554 markers on the ECO's database, written after the extraction
      - 38,778 after the route; 39,079 after the ECO
      - 6,358
+   * - `release-72c58c0 <release-72c58c0.rst>`_
+     - 72c58c0, clean ``make signoff`` at 12 threads, two ECO rounds
+     - GDS, two ECO rounds, ``signoff run``, project checks, views
+     - -14.2 after the tree (two-corner estimate); -34.8 on the flow's route (one-corner, SS); -113.0 after the ECO (signoff, func, SS; hold buffers of the last fast session)
+     - -14.2 after the tree; -546.8 on the route; -523.5 after the ECO
+     - -67.2 on the route (one-corner, SS); met at every corner after the ECO (+6.9 at FF, signoff)
+     - 0 (1 extra iteration)
+     - 0 after the last pass of each route; signoff's routing, DRC and LVS items all pass
+     - 39,726 after the ECO
+     - 6,426
 
 Floorplan history
 -----------------
