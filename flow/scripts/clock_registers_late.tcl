@@ -83,7 +83,8 @@ proc delay_late_registers {margin hold_margin master_name step port_limit} {
   set candidates {}
   set seen [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-    set inst [sta::sta_to_db_inst [[[$path vertex] pin] instance]]
+    # An output port ends a path on the top instance, which has no database instance
+    if {[catch {sta::sta_to_db_inst [[[$path vertex] pin] instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
     if {[dict exists $seen [$inst getName]]} continue
     dict set seen [$inst getName] 1
     if {[[$inst getMaster] isBlock] || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
