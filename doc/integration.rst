@@ -12,13 +12,17 @@ behaviour at the ports is in *Isere-SPP interface*, the design in
 
 The block ships in two outlines, the base and the strip. They share the
 netlist, the constraints and every west and south pin, and differ in the
-east edge. The base has been routed and checked. The strip has not been
-built, so its figures below are planned ones.
+east edge. The base is signed off (run release-1b8e77e). The strip has been
+routed by the flow but not signed off, so its figures below are planned
+ones unless run strip-route is named.
 
 Measured figures come from run release-67a4c07 (commit 67a4c07, one
 ``make signoff`` from a clean checkout), on the design after its timing ECO
-(variant ``base-eco``), unless another run is named. **The block is not
-signed off.** What is still open is listed at the end.
+(variant ``base-eco``), unless another run is named. The signed run
+release-1b8e77e has the same synthesis and placement (placement digest
+a57f2593), so its outline, pins, macros and scan chains are the same; its
+clock, timing, drop and sign-off figures are in *Status* at the end, and
+they, not the older ones in the sections between, describe the hand-off.
 
 
 Outline
@@ -544,36 +548,24 @@ Every port is registered, so no port path passes through a macro.
 Status
 ------
 
-The design is not signed off. In release-67a4c07 ``signoff run`` on the
-base after its ECO ended in ``SIGNOFF FAIL``. Routing, DRC and LVS failed
-only on pending rows left from the run before and passed once those were
-removed. Three checks stay open, and the pending list (``signoff/pending``)
-holds them with these figures.
+The base is signed off. ``make signoff REVISIONS=base`` from a clean
+checkout of 1b8e77e gave ``SIGNOFF PASS`` on every check (run
+release-1b8e77e): setup +16.6 ps at SS, hold +7.9 ps at FF, clock-pin slew
+45.4 ps at TT, core port registers within 24.7 ps of the mean at every
+corner, no electrical miss, and routing, DRC and LVS clean. Its views in
+``build/handoff/base-eco/`` are the hand-off of that run.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - Check
-     - Open in release-67a4c07
-   * - slack
-     - Setup -68.6 ps in functional mode at SS on 25 endpoints, from macro
-       reads (an estimate). Hold -68.5 ps at SS, -50.1 ps at TT and
-       -43.3 ps at FF in shift mode, on 28 to 30 endpoints from the AXI
-       inputs into the register file. Functional hold is met at every
-       corner.
-   * - clocks
-     - Clock-pin slew up to 95.4 ps at TT (limit 60 ps) on 75 of 7,564
-       register clock pins behind the issue queue's entry gates.
-   * - electrical
-     - One pin over the slew limit at SS, ``u_axi_regs.read_word[8]/SI``
-       at 0.342 ns (limit 0.32 ns), the first register of chain 7.
+The strip is routed by the flow and not signed off (run strip-route). On
+its flow route, before any ECO, signoff found its frozen netlist, ports,
+pins and pin order unchanged against the signed base, its outline goal,
+routing, DRC, LVS and drop met, and setup (-96.3 ps at SS), hold, clock-pin
+slew and electrical slew missed; those misses stand in ``signoff/pending``.
+Its ECO, sign-off and views have not run, so no strip views are handed off
+yet.
 
 The following were not run or not measured:
 
-- The strip revision. No run of it is recorded, so its outline, views and
-  sign-off are still to come.
-- A TT timing model, and any timing model of shift mode.
+- Any timing model of shift mode.
 - DRC on the whole die. The deck ran on 44 of its 216 windows.
 - LVS at device level. The kit has no LVS deck, so the wires of the layout
   were traced to the pins of the cells.

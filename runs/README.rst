@@ -9,7 +9,7 @@ without taps, endcaps and macros. For a routed run the timing is from the
 flow's extraction, and the signoff figures are named. A record of each run
 stands beside this file. ``signoff.csv`` holds the figures of the last
 ``signoff run --record`` and is written by that command: the rows named
-``isere_spp-base-eco`` come from release-72c58c0, those named
+``isere_spp-base-eco`` come from release-1b8e77e, those named
 ``isere_spp-base`` from release-8d926b4 before its ECO.
 
 .. list-table::
@@ -336,6 +336,26 @@ stands beside this file. ``signoff.csv`` holds the figures of the last
      - 0 after the last pass of each route; signoff's routing, DRC and LVS items all pass
      - 39,726 after the ECO
      - 6,426
+   * - `release-1b8e77e <release-1b8e77e.rst>`_
+     - 1b8e77e, clean ``make signoff REVISIONS=base`` at 12 threads, two ECO rounds; ``SIGNOFF PASS``
+     - GDS, two ECO rounds, ``signoff run``, project checks, views
+     - +38.9 on ``head[7]`` after the useful-skew step, -14.2 on the ``ctrl`` scan input (two-corner estimate); -35.6 on the flow's route (one-corner, SS); +16.6 after the ECO (signoff, func, SS)
+     - -14.2 after the tree; -641.2 on the route; 0 after the ECO
+     - -69.3 on the route (one-corner, SS); +7.9 at FF after the ECO (signoff)
+     - 0 (1 extra iteration)
+     - 0 after each route; signoff's routing, DRC and LVS pass
+     - 39,749 after the ECO
+     - 6,401
+   * - `strip-route <strip-route.rst>`_
+     - 6f6f391, the strip from its placement to its GDS at three threads, no ECO
+     - GDS, ``signoff run`` on the flow's route
+     - -21.4 after the tree (two-corner estimate); -96.3 on the route (signoff, func, SS)
+     - -124.6 after the tree; -1,315 on the route (signoff)
+     - -12.1 at FF (func), -41.7 at SS (shift), signoff
+     - 0 (557,653 um of guides)
+     - 0 after the sixth pass; signoff's routing, DRC and LVS pass
+     - 38,899 after the route
+     - 6,331
 
 Floorplan history
 -----------------

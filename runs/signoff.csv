@@ -18,15 +18,15 @@ isere_spp-base-eco,bench_accesses_per_cycle,0.5
 isere_spp-base-eco,bench_evaluations_per_access,2
 isere_spp-base-eco,bench_window_end_ns,4812.2
 isere_spp-base-eco,bench_window_start_ns,2070.7
-isere_spp-base-eco,cell_area_um2,6426
+isere_spp-base-eco,cell_area_um2,6400.94
 isere_spp-base-eco,core_area_um2,19467.3
 isere_spp-base-eco,die_area_um2,20087.2
 isere_spp-base-eco,excepted_endpoints,0
 isere_spp-base-eco,exceptions,2
-isere_spp-base-eco,hold_slack_ns,0.006937
+isere_spp-base-eco,hold_slack_ns,0.007916
 isere_spp-base-eco,period_ns,0.909
-isere_spp-base-eco,power_mw,107.418
-isere_spp-base-eco,setup_slack_ns,-0.112974
+isere_spp-base-eco,power_mw,107.41
+isere_spp-base-eco,setup_slack_ns,0.016584
 isere_spp-base-eco,synth_cells,34423
 isere_spp-base-eco,timed_endpoints,32354
-isere_spp-base-eco,wire_length_um,465742
+isere_spp-base-eco,wire_length_um,463875

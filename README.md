@@ -11,7 +11,7 @@ base and a strip outline.
 
 ![Routed base layout: signal wires by layer over the macros](doc/images/isere_spp_routed.png)
 
-*The routed base layout of run release-22ca9d3 after its second ECO round
+*The routed base layout of run release-1b8e77e after its second ECO round, the signed design
 (`make routed-image VARIANT=base-eco`): macros in grey, signal wires on M2
 (green), M3 (pink), M4 (blue), M5 (orange), M6 (violet) and M7 (red). West
 is left.*
@@ -23,65 +23,49 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the
-testbench are complete at full size, and the RTL is frozen. `make signoff`
-runs in one go from a clean checkout, from synthesis to the hand-off views.
-Its last full pass is [release-22ca9d3](runs/release-22ca9d3.rst) (14
-threads, two ECO rounds), which ended `SIGNOFF FAIL` with 22 checks passed.
-The strip revision runs through its clock tree and global route
-([place-strip](runs/place-strip.rst)) and is not routed in detail. Every open item
-stands in [signoff/pending](signoff/pending).
-
-Closed at release-22ca9d3: the clock tree (clock-pin slew 46.2 ps at TT,
-port registers within 22.2 ps of the mean), every slew and capacitance pin,
-shift-mode hold on the AXI inputs, setup and hold at TT, setup at FF,
-equivalence of the final netlist to the RTL, the gate-level runs, coverage
-and mutants, power and static drop, the outline goal, and the project's
-floorplan, scan and final checks with both simulations on the final
-netlist.
+The base revision is **signed off**. `make signoff REVISIONS=base` from a
+clean checkout of 1b8e77e, with an empty build folder and an empty HOME,
+gave `SIGNOFF PASS` on every check of both modes and all three corners, and
+every project check after it passed ([release-1b8e77e](runs/release-1b8e77e.rst),
+12 threads, two ECO rounds, 2 h 8 min). [signoff/pending](signoff/pending)
+holds no base row. The RTL, the reference model and the testbench are
+complete at full size, and the RTL is frozen.
 
 Open:
-- setup in func mode at SS, -1.0 ps on one endpoint (`pf_ready` into the
-  issue queue's `head[7]`, a register clocked 51.7 ps before the core
-  mean);
-- hold at FF, -0.7 ps on one scan input;
-- routing, DRC and LVS. The router ended with no violation, but the ECO
-  wrote its database after the parasitics extraction, which strips the
-  router's min-area patches (12,404 M2 minimum-area markers in signoff's
-  routing check, 6 M2 stubs missing from the GDS). The flow's own route of
-  that run, written before its extraction, passes signoff's routing, DRC
-  and LVS. The ECO writes its database before the extraction since
-  6f502d0; that has not run yet;
-- the strip revision from its detailed route on.
+- the strip revision: placed, routed and its GDS written by the flow
+  ([strip-route](runs/strip-route.rst)); its timing ECO and sign-off have
+  not run, and its misses on the flow's route stand in
+  [signoff/pending](signoff/pending);
+- release 1.0: `make signoff` for both revisions in one run, the strip's
+  views and `signoff run --release` on both have not run.
 
-Base figures are from release-22ca9d3 unless the row names another run.
-The strip has run through its clock tree and global route only.
+Base figures are from release-1b8e77e unless the row names another run.
 
 | Target | Specification | Base | Strip | Run |
 | --- | --- | --- | --- | --- |
-| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | -1.0 ps in func at SS after two ECO rounds, 1 of 16,082 endpoints (`pf_ready` into `head[7]`); +78.8 ps at TT, +122.8 ps at FF; -34.8 ps on the flow's route before the ECO (one-corner timing) | -21.4 ps after the tree's repair on release-22ca9d3's base (estimate, TNS -124.6 ps) | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); df0a53b, [place-strip](runs/place-strip.rst) |
-| Hold | no violation at FF | -0.7 ps at FF in func and shift on 1 scan input; +8.4 ps at SS and +6.0 ps at TT in func; shift-mode hold on the AXI inputs met (was -67.2 ps on the flow's route) | not routed | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst) |
-| Clock tree | balanced, port registers near the mean | clock-pin slew 46.2 ps at TT (limit 60), core port registers within 22.2 ps of the mean at SS (window 45.45), ctrl within 2.8 ps, skew 136.4 ps; the clocks check passes | port registers -14.6 to +30.2 ps of the mean at SS after the tree (estimate) | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); df0a53b, [place-strip](runs/place-strip.rst) |
-| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 1 lockup latch (`make check-final`); `make scan-sim` passes on the final netlist | the base's chains, held cell for cell by `make check-floorplan VARIANT=strip` | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | +16.6 ps in func at SS (`pf_ready` into `head[5]`), +89.3 ps at TT, +125.3 ps at FF; -35.6 ps on the flow's route before the ECO (one-corner timing) | -96.3 ps at SS on the flow's route, 52 endpoints (signoff); no ECO yet | 1b8e77e, [release-1b8e77e](runs/release-1b8e77e.rst); 6f6f391, [strip-route](runs/strip-route.rst) |
+| Hold | no violation at FF | +7.9 ps at FF, +16.9 ps at SS, +13.1 ps at TT, in both modes | -12.1 ps at FF on 131 scan inputs, -41.7 ps at SS in shift mode on the flow's route | 1b8e77e, [release-1b8e77e](runs/release-1b8e77e.rst); 6f6f391, [strip-route](runs/strip-route.rst) |
+| Clock tree | balanced, port registers near the mean | clock-pin slew 45.4 ps at TT (limit 60), core port registers within 24.7 ps of the mean at every corner (window 45.45), ctrl within 3.2 ps, skew 139.2 ps | clock-pin slew 76.3 ps at TT on 6 pins on the flow's route; port checks pass | 1b8e77e, [release-1b8e77e](runs/release-1b8e77e.rst); 6f6f391, [strip-route](runs/strip-route.rst) |
+| Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 1 lockup latch (`make check-final`); `make scan-sim` passes on the final netlist | the base's chains and netlist, held by signoff's `frozen` check (0 changes) | 1b8e77e, [release-1b8e77e](runs/release-1b8e77e.rst); 6f6f391, [strip-route](runs/strip-route.rst) |
 | Accesses per cycle | at least 0.5 | 0.5 | the same RTL | 04fee75, bench `+test=workload` |
 | Evaluations per access | at least 2.0 | 2.0 | the same RTL | 04fee75, bench `+test=workload` |
 | Latency, access to first prefetch | at most 12 cycles | 11 cycles | the same RTL | 04fee75, bench `+test=latency` |
-| Cells | about 35,000 placed at `QUEUE_DEPTH` 96 (plan, Planned size; the requirements' 50,000 was an estimate) | 35,005 placed, 38,778 after the route, 39,079 after the ECO | 35,174 placed, 39,007 after the tree | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| Starting utilization | 50% base, 55% strip | 50.00% (5,683 um2 of cells, 8,100 um2 of macros, 19,467 um2 of core) | 55.00% (161.784 by 113.940 um core) | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| Outline | about 1.5:1, west edge short; die at most 20,300 um2 (base) | 170.9 by 113.9 um core, 20,087 um2 die (signoff `goals` passes) | 163.944 by 116.100 um die, 19,034 um2 | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| SLVT share | at most 32% of cells | 9.0% of cells (`make check-final`) | not routed | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst) |
-| Static IR drop | 2.5% per rail | 1.16% VDD, 0.96% VSS at the workload's 107.4 mW (signoff `ir` and `power`) | not routed | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst) |
-| Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl` on the routed database | held on the placed database, west and south pins against the base's | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` | held by `scripts/check_floorplan.tcl` | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); ea092b1, [place-strip](runs/place-strip.rst) |
-| Routing, DRC, LVS | no violation | not met: each route ended with no router violation, but the ECO's database, written after the extraction, lost the router's patches (signoff routing 24,554 markers, DRC 14,110 V1 enclosures and others, 6 M2 stubs missing from the GDS); fixed in 6f502d0, not yet run | global route without overflow (5 extra iterations); not routed in detail | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst); c37a101, [place-strip](runs/place-strip.rst) |
-| Electrical | Liberty's slew, capacitance and fanout | no pin over at any corner (worst slew 0.2996 ns at SS, limit 0.32) | not routed | 22ca9d3, [release-22ca9d3](runs/release-22ca9d3.rst) |
+| Cells | about 35,000 placed at `QUEUE_DEPTH` 96 (plan, Planned size; the requirements' 50,000 was an estimate) | 35,005 placed, 39,749 after the ECO | 35,174 placed, 38,899 after the route | 1b8e77e, [release-1b8e77e](runs/release-1b8e77e.rst); 6f6f391, [strip-route](runs/strip-route.rst) |
+| Starting utilization | 50% base, 55% strip | 50.00% (5,683 um2 of cells, 8,100 um2 of macros, 19,467 um2 of core) | 55.00% (161.784 by 113.940 um core) | 1b8e77e, [release-1b8e77e](runs/release-1b8e77e.rst); ea092b1, [place-strip](runs/place-strip.rst) |
+| Outline | about 1.5:1, west edge short; die at most 20,300 um2 (base) | 170.9 by 113.9 um core, 20,087 um2 die (signoff `goals` passes) | 163.944 by 116.100 um die, 19,034 um2 (signoff `goals` passes, at most 19,224) | 1b8e77e, [release-1b8e77e](runs/release-1b8e77e.rst); 6f6f391, [strip-route](runs/strip-route.rst) |
+| SLVT share | at most 32% of cells | 9.1% of cells (`make check-final`) | not measured | 1b8e77e, [release-1b8e77e](runs/release-1b8e77e.rst) |
+| Static IR drop | 2.5% per rail | 1.17% VDD, 0.96% VSS at the workload's 107.4 mW (signoff `ir` and `power`) | 1.29% VDD, 0.97% VSS on the flow's route | 1b8e77e, [release-1b8e77e](runs/release-1b8e77e.rst); 6f6f391, [strip-route](runs/strip-route.rst) |
+| Pins | none north; south pins in the western 90% | held by `scripts/check_floorplan.tcl` on the routed database | west and south pins and the east pins' order held by signoff's `frozen` check against the signed base | 1b8e77e, [release-1b8e77e](runs/release-1b8e77e.rst); 6f6f391, [strip-route](runs/strip-route.rst) |
+| Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` and signoff's routing check | held by signoff's routing check (no net above M7) | 1b8e77e, [release-1b8e77e](runs/release-1b8e77e.rst); 6f6f391, [strip-route](runs/strip-route.rst) |
+| Routing, DRC, LVS | no violation | pass: 0 opens, 0 shorts, 0 rule violations, 0 deck violations (44 of 216 windows), 0 LVS shorts or opens | pass on the flow's route | 1b8e77e, [release-1b8e77e](runs/release-1b8e77e.rst); 6f6f391, [strip-route](runs/strip-route.rst) |
+| Electrical | Liberty's slew, capacitance and fanout | no pin over at any corner (worst slew 0.2958 ns at SS, limit 0.32) | 227 pins over at SS on the flow's route, before the ECO | 1b8e77e, [release-1b8e77e](runs/release-1b8e77e.rst); 6f6f391, [strip-route](runs/strip-route.rst) |
 
 ## Verification
 
 The bench (`tb/`) checks every output of the block in every cycle against the
 cycle-accurate reference model (`model/`), written from the specification, in
 twelve runs that take under a second together. The figures below come from
-the signoff run of release-22ca9d3 on the RTL of 909b60f (the current RTL),
+the signoff run of release-1b8e77e on the RTL of 909b60f (the current RTL),
 its synthesized netlist and the final netlist of that run; the bench,
 mutants and coverage run again in every CI run.
 
@@ -90,10 +74,10 @@ mutants and coverage run again in every CI run.
 | `signoff --only lock,design,bench` | pass, twelve runs |
 | Coverage (`--only coverage`) | 100% of lines (698) and branches (330) |
 | Mutants (`--only mutants`) | 29 of 30 caught over all modules, 20 of 20 in control logic |
-| Gate-level runs (`--only gatesim`) | all twelve runs pass on the synthesized netlist and on the final netlist of release-22ca9d3, from three random starts and from all ones |
-| Equivalence (`--only equiv,rtl`) | the final netlist of release-22ca9d3 proved equal to the synthesized netlist (7,564 registers, 89 outputs, 925 macro inputs) and to the RTL, in functional mode |
-| Scan shift simulation (`make scan-sim`) | passes on the final netlist of release-22ca9d3, every chain at its length and inversion; its two planted faults fail |
-| Four-state simulation (`make four-state-sim`) | passes on the final netlist of release-22ca9d3: no control output unknown after reset; its planted fault fails |
+| Gate-level runs (`--only gatesim`) | all twelve runs pass on the synthesized netlist and on the final netlist of release-1b8e77e, from three random starts and from all ones |
+| Equivalence (`--only equiv,rtl`) | the final netlist of release-1b8e77e proved equal to the synthesized netlist (7,564 registers, 89 outputs, 925 macro inputs) and to the RTL, in functional mode |
+| Scan shift simulation (`make scan-sim`) | passes on the final netlist of release-1b8e77e, every chain at its length and inversion; its two planted faults fail |
+| Four-state simulation (`make four-state-sim`) | passes on the final netlist of release-1b8e77e: no control output unknown after reset; its planted fault fails |
 
 The one surviving mutant inverts the clock at the clock gate of one issue-queue
 entry, which then loads half a cycle early with the same data; no zero-delay
