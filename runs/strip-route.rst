@@ -25,7 +25,13 @@ paths. The tree then read::
     port clocks: core slow: mean insertion 286.5 ps over 7462 registers; 205 port registers from -14.6 to +30.2 ps of it
 
 as in `place-strip <place-strip.rst>`_ (the strip's repair may only resize
-and buffer).
+and buffer). The useful-skew step moved nothing: all 56 registers under the
+margin are on port paths, and a step would take them past the 25 ps limit
+after the mean (12 already at +9 ps at SS, 44 at up to +21 ps at FF). The
+worst endpoints are on input paths, ``u_access_in.a0_addr[6]`` at
+-21.4 ps and ``staged_line[2]`` (behind ``pf_ready``) at -19.5 ps, whose
+registers are already clocked after the mean, so the step has no room left
+there; the input paths themselves were not analysed in this run.
 
 Route
 -----
