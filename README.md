@@ -27,7 +27,7 @@ The base revision is **signed off**. `make signoff REVISIONS=base` from a
 clean checkout of 1b8e77e, with an empty build folder and an empty HOME,
 gave `SIGNOFF PASS` on every check of both modes and all three corners, and
 every project check after it passed ([release-1b8e77e](runs/release-1b8e77e.rst),
-12 threads, two ECO rounds, 2 h 8 min). [signoff/pending](signoff/pending)
+12 threads, `ECO_ROUNDS=2` where the default is three, 2 h 8 min). [signoff/pending](signoff/pending)
 holds no base row. The RTL, the reference model and the testbench are
 complete at full size, and the RTL is frozen.
 
