@@ -80,3 +80,28 @@ route read -35.6 ps of setup at SS and -69.3 ps of shift-mode hold before
 the ECO that signed it. The strip's route has not been through the ECO, so
 nothing here says whether its ECO closes it. The strip's slack, clocks and
 electrical misses stand in signoff/pending under ``isere_spp_strip``.
+
+A first ECO round, stopped
+--------------------------
+
+``make eco VARIANT=strip NUM_CORES=10 ECO_ROUNDS=1`` then ran on this route
+in the same build, from 19:00. Its slow session read the route's extraction
+with SS alone as signoff does, and read signoff's setup to the picosecond::
+
+    eco_corner: before at slow
+    worst slack max -96.29
+    worst slack min -44.25
+
+It put 23 buffers on 22 nets over the slew limit, resized 291 cells for
+setup (206 by threshold voltage; the strip allows no pin swap or clone) and
+8 buffers to split loads, and stopped at -23.98 ps on ``staged_line[2]``
+(RSZ-0062); 52 hold buffers left ``read_word[8]/SI`` at -24.45 ps at SS
+(RSZ-0064); 321 cells changed. The fast session read -16.85 ps of hold at
+FF (TNS -334.85 ps) and put 404 buffers in to 5 ps and 640 more to 10 ps,
+1,044 cells changed. Its route of every net left 18,810, 5,975, 5,467, 310,
+65, 28, 11 and 11 violations after its first eight passes, and was stopped
+at 19:44 in the ninth, to end the working session without a run going. So
+the strip's ECO has not finished a round: its slow session could not take
+setup past -24 ps with resizing and buffering alone, on the same port-path
+registers as the tree, and the input paths into ``staged_line`` and
+``a0_addr`` are the strip's next work.

@@ -33,9 +33,10 @@ complete at full size, and the RTL is frozen.
 
 Open:
 - the strip revision: placed, routed and its GDS written by the flow
-  ([strip-route](runs/strip-route.rst)); its timing ECO and sign-off have
-  not run, and its misses on the flow's route stand in
-  [signoff/pending](signoff/pending);
+  ([strip-route](runs/strip-route.rst)); a first ECO round was stopped in
+  its route, its slow session having stopped at -24 ps of setup at SS on
+  input paths into port registers, and the strip is not signed off; its
+  misses on the flow's route stand in [signoff/pending](signoff/pending);
 - release 1.0: `make signoff` for both revisions in one run, the strip's
   views and `signoff run --release` on both have not run.
 
