@@ -83,12 +83,14 @@ strip-inputs:
 # loaded, as signoff does, and repairs there. The slow session splits clock nets over 55 ps at SS
 # and repairs slew, setup and hold; the fast one repairs hold, then routes the design again and
 # extracts the result, once for both, since a route after an ECO costs about a whole detailed route
-# (runs/eco-corner.rst). A round in which neither session changes anything ends the ECO, and so does the
-# third. The flow's final report and GDS then follow on the variant, with the route's constraints.
+# (runs/eco-corner.rst). A round in which neither session changes anything ends the ECO, and so does
+# round ECO_ROUNDS. Two rounds signed the base off (release-1b8e77e), and each round costs about half
+# an hour at twelve threads. The flow's final report and GDS then follow on the variant, with the
+# route's constraints.
 ECO_VARIANT = $(VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/isere_spp/$(ECO_VARIANT)
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 2
 # The fast session takes up every net and routes from the guides. Routing only the changed nets and
 # those over the changed cells cost as much, and in closure-67587c7 it stopped on a pin without
 # access (DRT-1231) and, started again in the same session, ended with 2,356 violations.

@@ -147,6 +147,9 @@ export DONT_BUFFER_PORTS = 1
 # Placement keeps the frozen buffers and leaves the chains as stitched
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/hold_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/release_buffers.tcl
+# Room along the west edge for the tree's and hold repair's buffers (flow/scripts/pin_band.tcl)
+export PIN_BAND_WIDTH ?= 10
+export PIN_BAND_DENSITY ?= 0.5
 
 # Repair only resizes and buffers, in every stage:
 #   SKIP_PIN_SWAP, SKIP_GATE_CLONING and SKIP_BUFFER_REMOVAL reach repair_timing at the floorplan,

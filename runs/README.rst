@@ -357,6 +357,17 @@ stands beside this file. ``signoff.csv`` holds the figures of the last
      - 38,899 after the route
      - 6,331
 
+   * - `strip-band <strip-band.rst>`_
+     - parent of the band's commit, the strip to its tree at six threads with two west band settings
+     - clock tree
+     - +21.3 after the tree with a 10 um band at 50% (two-corner estimate); +15.2 with 8 um at 60%
+     - 0 after the tree, both
+     - not judged (the tree's two-corner hold is the ECO's to repair)
+     - not run
+     - not run
+     - not counted
+     - not counted
+
 Floorplan history
 -----------------
 

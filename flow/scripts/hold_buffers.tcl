@@ -19,3 +19,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "hold_buffers: $buffers buffers held through global placement by [llength $::held_nets] nets"
+
+# The west band's partial blockage, for global placement only
+source $::env(PROJECT_DIR)/flow/scripts/pin_band.tcl

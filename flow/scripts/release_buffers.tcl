@@ -5,3 +5,9 @@ foreach net $::held_nets {
   $net setDoNotTouch 0
 }
 puts "release_buffers: [llength $::held_nets] nets released"
+
+# Delete the west band's placeholders (pin_band.tcl) before legalization
+foreach inst $::pin_band {
+  odb::dbInst_destroy $inst
+}
+puts "release_buffers: [llength $::pin_band] west band placeholders deleted"
