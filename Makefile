@@ -147,6 +147,18 @@ views:
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
 	cp $(SIGNOFF_CONFIG) signoff/isere_spp.limits.toml $(VIEWS_DIR)/
 
+# Worst setup and hold slack of each port group at SS, TT and FF, on what the signoff run of make
+# signoff left for this revision (build/signoff/full-VARIANT), into the check folder
+.PHONY: port-slacks
+port-slacks:
+	mkdir -p $(CHECK_DIR)
+	for corner in SS TT FF; do \
+	  SIGNOFF_DIR=$(SIGNOFF_OUT)/full-$(OUTLINE) CORNER=$$corner openroad -no_splash -exit scripts/port_slacks.tcl \
+	    > $(CHECK_DIR)/port_slacks_$$corner.log 2>&1 || exit 1; \
+	  grep "^PORT" $(CHECK_DIR)/port_slacks_$$corner.log | sed "s/^/$$corner /"; \
+	done | tee $(CHECK_DIR)/port_slacks.txt
+	test $$(grep -c "^.. PORT" $(CHECK_DIR)/port_slacks.txt) -eq 48
+
 # Cells and timing of the placed design, into the flow's log folder
 .PHONY: timing-place timing-final ir-place
 timing-place:
@@ -323,6 +335,7 @@ signoff-revision:
 	$(MAKE) four-state-sim VARIANT=$(SIGNED) NETLIST=$(SIGNED_RESULTS)/6_final.v || status=1; \
 	$(MAKE) test-scan-sim test-four-state-sim || status=1; \
 	$(MAKE) timing-final VARIANT=$(SIGNED) || status=1; \
+	$(MAKE) port-slacks VARIANT=$(SIGNED) || status=1; \
 	$(MAKE) views || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: some step of $(VARIANT) failed, see above"; fi; \
 	exit $$status
