@@ -12,17 +12,20 @@ behaviour at the ports is in *Isere-SPP interface*, the design in
 
 The block ships in two outlines, the base and the strip. They share the
 netlist, the constraints and every west and south pin, and differ in the
-east edge. The base is signed off (run release-1b8e77e). The strip has been
-routed by the flow but not signed off, so its figures below are planned
-ones unless run strip-route is named.
+east edge. The base is signed off: one ``make signoff`` from a clean checkout
+of fb5333d, run release-fb5333d, gave ``SIGNOFF PASS`` for it, and
+``signoff run --release`` passed on the same database. That run rebuilt the
+base database of release-1b8e77e bit for bit. The strip is not signed off:
+the same run placed, built the tree for and routed it, and its timing ECO had
+not ended when the run was stopped (runs/release-fb5333d.rst). Its figures
+below come from that run's flow route, before the ECO, where they are given;
+its views have not been written.
 
-Measured figures come from run release-67a4c07 (commit 67a4c07, one
-``make signoff`` from a clean checkout), on the design after its timing ECO
-(variant ``base-eco``), unless another run is named. The signed run
-release-1b8e77e has the same synthesis and placement (placement digest
-a57f2593), so its outline, pins, macros and scan chains are the same; its
-clock, timing, drop and sign-off figures are in *Status* at the end, and
-they, not the older ones in the sections between, describe the hand-off.
+Base figures come from release-fb5333d, on the design after its timing ECO
+(variant ``base-eco``), unless another run is named. Port slacks come from
+``make port-slacks`` on that run's signoff output: OpenSTA on signoff's
+database and extraction under ``func.sdc``, one corner a session, as
+signoff times them.
 
 
 Outline
@@ -33,8 +36,8 @@ Outline
    :widths: 34 33 33
 
    * -
-     - Base (measured, release-67a4c07)
-     - Strip (planned)
+     - Base
+     - Strip
    * - Die
      - 173.016 by 116.100 um (20,087 um\ :sup:`2`)
      - 163.944 by 116.100 um (19,034 um\ :sup:`2`)
@@ -50,6 +53,9 @@ Outline
    * - Short edge
      - west and east
      - west and east
+   * - Placed cells
+     - 39,749 (6,401 um\ :sup:`2`) after the ECO
+     - not counted: the strip's ECO has not ended
 
 All coordinates in this document and in the pin and macro files count
 from the lower-left corner of the die.
@@ -57,16 +63,16 @@ from the lower-left corner of the die.
 The width of the strip follows from the rule that its starting
 utilization reads 55% at the height of the base. The frozen scan netlist
 holds 5,683.4 um\ :sup:`2` of cells, and the 17 macros take 8,099.7
-um\ :sup:`2` (floorplan of release-67a4c07)::
+um\ :sup:`2`::
 
     core area = 8,099.7 + 5,683.4 / 0.55 = 18,433.2 um2
     width     = 18,433.2 / 113.94       = 161.78 um
               = 2,996 sites of 0.054 um = 161.784 um
 
 The east edge therefore moves 9.072 um west (5.3% of the core width). The
-base keeps its macros out of the eastern 6% of its core (10.25 um), so its
-macro rows would still fit the strip. Treat these sizes as planned until
-``make views`` writes them for the strip.
+base keeps its macros out of the eastern 6% of its core (10.25 um); the
+strip has no such reserve, and its macros are placed again by the same
+script (see Macros).
 
 
 Pins
@@ -77,7 +83,7 @@ none. Bus bits run from bit 0 up. Along the west and east edges the order
 counts from the south, along the south edge from the west. The pins are
 24 nm by 84 nm shapes at the die edge.
 
-.. list-table:: Pins of the base, release-67a4c07
+.. list-table:: Pins of the base
    :header-rows: 1
    :widths: 9 45 8 8 30
 
@@ -124,7 +130,7 @@ counts from the south, along the south edge from the west. The pins are
      -
 
 All south pins lie west of x = 95.4 um, which is 55% of the die width of
-the base and 58% of the planned width of the strip. The flow holds
+the base and 58% of that of the strip. The flow holds
 ``clk_core``, the easternmost, west of 85% of the die width of the base
 (147.1 um), which is within the western 90% of the strip (147.5 um).
 Signals are routed on M2 to M7 only. Note that the abstract marks
@@ -139,29 +145,43 @@ The two outlines differ only as follows.
 
    * - Item
      - Base
-     - Strip (planned)
+     - Strip
    * - East edge
      - x = 173.016 um
      - x = 163.944 um
    * - ``ev_valid``, ``ev_used``, ``ev_addr``
-     - M4 at the east edge, order above
-     - same order and layer, moved with the east edge
+     - 42 pins on M4 at x = 173.016 um, y 44.460 to 71.676 um
+     - the same 42 pins, order and layer, moved with the east edge to x = 163.944 um (signoff ``frozen``: 0 changes to the pin order, 42 east pin shapes excepted)
    * - West and south pins
      - as above
-     - frozen, the same layer and coordinates
+     - the same shapes, layers and coordinates (signoff's ``frozen`` check
+       against the signed base)
    * - Netlist, scan chains, constraints
      - as built
-     - frozen (the strip starts from the base's stitched netlist)
+     - the base's stitched netlist and chains, and the same ``func.sdc`` and
+       ``shift.sdc`` (``frozen``: no change to ports, logic or pins)
    * - Placement, macros, clock tree
      - as built
-     - placed and built again, repair by resizing and buffering only
+     - placed and built again by the same scripts, repair by resizing and
+       buffering only
    * - M9 supply straps
      - 16 of each net
-     - the same pitch from the west, fewer in the east
+     - the same pitch from the west, fewer in the east (not counted: the strip's abstract has not been written)
 
-The east pins are spread over the logic band between the two macro rows, so
-their y coordinates stay those of the base as long as the strip's rows keep
-the base's heights. Take the final coordinates from the strip's pin file.
+The base's pin file, as the release run wrote it, is in ``doc/handoff/``.
+
+
+Macros
+------
+
+Both revisions place the 17 macros in two rows, along the south and north
+core edges, upright, pins facing the logic band between the rows. The
+base's placement of each, as ``make views`` wrote it in the release run, is
+in ``doc/handoff/base/isere_spp_macros.csv`` (instance, master, orientation,
+lower-left corner). In the base the easternmost macro ends at x = 161.7 um,
+west of its 6% reserve; in the strip it
+ends at x = 162.832 um, 0.032 um inside the core's east edge (the strip's
+placement in release-fb5333d).
 
 
 Clocks
@@ -207,9 +227,9 @@ clock of your AXI fabric against the ctrl mean. Any difference between
 your launch or capture clock and these means comes out of the port
 budgets.
 
-.. list-table:: Mean clock arrival from the ``clk_core`` pin (signoff, release-67a4c07)
+.. list-table:: Mean clock arrival from the ``clk_core`` pin (signoff ``clocks``)
    :header-rows: 1
-   :widths: 16 14 14 14 42
+   :widths: 18 12 12 12 46
 
    * - Registers
      - SS (ps)
@@ -217,23 +237,33 @@ budgets.
      - FF (ps)
      - Port registers farthest from the mean at SS, TT and FF, against
        the window of 5% of the period that signoff allows
-   * - ``core``
-     - 288.4
-     - 209.3
-     - 165.9
-     - 19.9, 15.9 and 17.8 ps over 220 registers (window 45.5 ps)
-   * - ``ctrl``
-     - 390.1
-     - 287.2
-     - 229.1
-     - 2.4, 2.2 and 2.2 ps over 101 registers (window 90.9 ps)
+   * - ``core``, base
+     - 297.3
+     - 215.2
+     - 170.3
+     - 22.7, 23.6 and 24.7 ps over 220 registers (window 45.45 ps)
+   * - ``ctrl``, base
+     - 387.8
+     - 284.7
+     - 226.7
+     - 3.2, 3.0 and 2.9 ps over 101 registers (window 90.9 ps)
+   * - ``core``, strip (flow route)
+     - 301.1
+     - 218.7
+     - 174.0
+     - 40.0, 28.7 and 22.1 ps over 220 registers (window 45.45 ps)
+   * - ``ctrl``, strip (flow route)
+     - 363.2
+     - 263.0
+     - 207.3
+     - 4.8, 3.7 and 3.1 ps over 101 registers (window 90.9 ps)
 
-The ctrl registers are clocked 101.7 ps after the core mean at SS, 77.9 ps
-at TT and 63.2 ps at FF, since their branch passes the clock gate. The
-overall skew was 152.7 ps. The timing models of the same run give the
-clock path from ``clk_core`` to the registers as 256.8 to 333.0 ps at SS
-and 147.8 to 205.2 ps at FF (rising edge), and the capacitance of the pin
-as 15.6 fF at SS.
+In the base the ctrl registers are clocked 90.5 ps after the core mean at
+SS, 69.5 ps at TT and 56.4 ps at FF, since their branch passes the clock
+gate; in the strip 62.1 ps at SS, 44.3 ps at TT and 33.3 ps at FF on its flow route. The skew over all clock pins was
+139.2 ps in the base and 159.0 ps in the strip, and the worst clock-pin
+slew 45.4 ps (base) and 225.1 ps on one pin, ``entry_lines[4200]/CLK``, before the ECO's clock-net split, (strip) at TT, against 60 ps. The
+pin ``clk_core`` presents 15.6 fF at SS in the base's timing model.
 
 
 Resets
@@ -291,7 +321,7 @@ input inverted at ``scan_out``. The lockup latch (DLLx1, transparent while
 its clock is low) hands chain 7 from its 101 ctrl registers to the core
 registers, and it does not invert.
 
-.. list-table:: Chains of release-67a4c07 (``make scan-sim`` on the final netlist)
+.. list-table:: Chains (``make check-final`` and ``make scan-sim`` on each final netlist)
    :header-rows: 1
 
    * - Chain
@@ -312,9 +342,10 @@ registers, and it does not invert.
      - no
 
 The chains hold 7,563 flops. A full load takes 946 shift cycles. The strip
-starts from the base's stitched netlist, so it has the same chains. The
+starts from the base's stitched netlist, so it has the same chains in the
+same order, and ``make scan-sim`` shifts them on both final netlists. The
 chain order is written to ``scan_chains.json`` in the flow's results folder
-(``build/flow/results/asap7/isere_spp/base-eco/``).
+(``build/flow/results/asap7/isere_spp/base-eco/``, and ``strip-eco/``).
 
 
 Port budgets
@@ -399,12 +430,47 @@ outputs to drive 10 fF, in both modes. The uncertainty is 30 ps for setup and
 on the fakeram macros, whose views are typical only. Functional mode holds
 ``scan_en`` at 0.
 
-The minimum of 0 matters on the west inputs. At FF the worst functional hold
-in the block was +1.5 ps, from ``acc_addr[39]`` into its input register
-(signoff, release-67a4c07). Your launch must therefore not change these
-inputs before the mean core arrival in the block. The tightest output was
-``scan_out[5]`` with +7.0 ps of setup at SS. In shift mode the AXI inputs
-still miss the minimum of 0 by up to 68.5 ps (see Status).
+The tightest slack of each group, in functional mode, setup at SS and hold
+at FF (``make port-slacks``, release-fb5333d), in the base; all meet their
+budgets. The strip has no such figures yet: on its flow route, before the
+ECO, signoff read -163.5 ps of setup at SS inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Setup, base (ps)
+     - Hold, base (ps)
+   * - west inputs
+     - 16.6 (``pf_ready``)
+     - 19.6 (``acc_addr[0]``)
+   * - west outputs
+     - 78.4 (``pf_addr[0]``)
+     - 55.8 (``pf_valid``)
+   * - east inputs
+     - 159.7 (``ev_addr[1]``)
+     - 9.3 (``ev_used``)
+   * - ``s_axi_`` inputs
+     - 397.8
+     - 90.2
+   * - ``s_axi_`` outputs
+     - 562.6
+     - 136.5
+   * - ``clk_ctrl_en``, ``rst_core_n``, ``scan_in``
+     - 29.7 (``clk_ctrl_en`` into the ctrl clock gate)
+     - 10.9 (``scan_in[0]``)
+   * - ``scan_out``
+     - 114.5
+     - 45.5
+   * - ``rst_ctrl_n``
+     - 40.2
+     - 89.2
+
+The minimum of 0 matters on the west and east inputs, whose hold slack at FF
+is the smallest: your launch must not change them before the mean core
+arrival in the block. Shift mode meets hold on every path in the base
+(signoff ``slack``).
 
 
 Power
@@ -414,7 +480,7 @@ The supply pins are on M9 only, as full-height vertical straps that your
 grid connects to. M8 and M9 carry nothing but power, and no signal is
 routed above M7.
 
-.. list-table:: Supply pins of the base abstract, release-67a4c07
+.. list-table:: Supply pins of the base abstract
    :header-rows: 1
 
    * - Net
@@ -443,31 +509,32 @@ Below the pins the block has M8 straps at the same pitch, M7 straps at
 10.8 um, M5 and M6 straps at 5.4 um, and rails on M1 and M2. Over each
 macro, the number of M5 and M7 straps follows from its current. The strip
 uses the same grid script, so its straps keep their offsets from the west
-core edge.
+core edge; its abstract has the same pitch from the west, fewer in the east (not counted: the strip's abstract has not been written).
 
 The block is held to a static drop of 2.5% per rail within its grid,
 measured from ideal supplies at its M9 straps. The drop of your grid up to
 those straps adds to it, so the top's share of the chip's budget per rail
 is that budget less the block's 2.5%.
 
-.. list-table:: Static drop (signoff ``ir``, release-67a4c07)
+.. list-table:: Static drop (signoff ``ir``)
    :header-rows: 1
 
    * - Rail
      - Limit
-     - Measured
-     - Worst instance
+     - Base
+     - Strip
    * - VDD
      - 2.5%
-     - 1.17% (8.21 mV)
-     - ``u_signature_table.u_ram.u_macro_clock_buffer``
+     - 1.17% (8.16 mV), worst at ``u_signature_table.u_ram.u_macro_clock_buffer``
+     - 1.33% (9.28 mV) on the flow route, worst at ``u_filter_history.u_prefetch_bank1.u_macro_clock_buffer``
    * - VSS
      - 2.5%
-     - 0.96% (6.74 mV)
-     - ``u_perceptron.u_weights_offset.u_bank0.u_macro``
+     - 0.96% (6.74 mV), worst at ``u_perceptron.u_weights_offset.u_bank0.u_macro``
+     - 0.97% (6.76 mV) on the flow route, worst at ``u_perceptron.u_weights_offset.u_bank0.u_macro``
 
-The drop was analysed at the bench's workload, 107.4 mW at TT, of which
-92.7 mW are the macros. Only static drop was analysed.
+The drop was analysed at the bench's workload: 107.4 mW at TT in the base,
+of which 92.7 mW are the macros, and 107.5 mW on the flow route in the strip. Only static
+drop was analysed.
 
 
 Hand-off views
@@ -478,9 +545,9 @@ design after the ECO, the one that signoff judges, into
 ``build/handoff/VARIANT-eco/`` (``build/handoff/base-eco/`` for the base).
 You can also run ``make views`` on its own once ``make eco`` has run, and
 ``VIEWS_VARIANT`` names another results folder. The strip's views go to
-``build/handoff/strip-eco/``.
+``build/handoff/strip-eco/``, with the same files.
 
-.. list-table:: ``build/handoff/base-eco/``
+.. list-table:: ``build/handoff/base-eco/`` and ``build/handoff/strip-eco/``
    :header-rows: 1
    :widths: 26 74
 
@@ -492,8 +559,8 @@ You can also run ``make views`` on its own once ``make eco`` has run, and
    * - ``isere_spp.lef``
      - Abstract with every pin and the M9 supply straps. It blocks M1 to
        M9 over the block, so nothing of the top can be routed across it.
-       The obstruction ends at y = 115.529 um, 0.571 um short of the north
-       edge, so keep top wiring out of that strip too.
+       The obstruction ends at y = 115.619 um, 0.481 um short of the north
+       edge, so keep top wiring out of that strip too (base; the strip's abstract has not been written).
    * - ``isere_spp_slow.lib``
      - Timing model at SS (0.63 V, 100 C)
    * - ``isere_spp_typ.lib``
@@ -523,8 +590,8 @@ output. Each session loads the routed database and its SPEF under
 source latency of the constraints, so that those of the top count
 instead. The abstract and both CSV files
 are written in the slow session. The three SPEF files hold the same
-extraction, because the kit has one set of RC rules (signoff read 90.88 pF
-of wire at SS, TT and FF).
+extraction, because the kit has one set of RC rules (signoff read 92.14 pF
+of wire at SS, TT and FF in the base, not measured in the strip).
 
 Note that the timing models carry arcs only for the core-timed ports. The
 ctrl clock is generated inside the block, and the AXI ports,
@@ -548,25 +615,31 @@ Every port is registered, so no port path passes through a macro.
 Status
 ------
 
-The base is signed off. ``make signoff REVISIONS=base`` from a clean
-checkout of 1b8e77e gave ``SIGNOFF PASS`` on every check (run
-release-1b8e77e): setup +16.6 ps at SS, hold +7.9 ps at FF, clock-pin slew
-45.4 ps at TT, core port registers within 24.7 ps of the mean at every
-corner, no electrical miss, and routing, DRC and LVS clean. Its views in
+The base is signed off. ``make signoff`` from a clean checkout of fb5333d
+gave ``SIGNOFF PASS`` for it on every check, the locked limits compared
+(run release-fb5333d): setup +16.6 ps at SS, hold +7.9 ps at FF, clock-pin
+slew 45.4 ps at TT, core port registers within 24.7 ps of the mean at every
+corner, no electrical miss, and routing, DRC and LVS clean. ``signoff run
+--release`` then passed on the same database. Its views in
 ``build/handoff/base-eco/`` are the hand-off of that run.
 
-The strip is routed by the flow and not signed off (run strip-route). On
-its flow route, before any ECO, signoff found its frozen netlist, ports,
-pins and pin order unchanged against the signed base, its outline goal,
-routing, DRC, LVS and drop met, and setup (-96.3 ps at SS), hold, clock-pin
-slew and electrical slew missed; those misses stand in ``signoff/pending``.
-Its ECO, sign-off and views have not run, so no strip views are handed off
-yet.
+The strip is not signed off. In the same run its placement kept a 10 um
+band along the west edge half free for the tree's buffers, and its tree read
++21.3 ps of setup at SS. On its flow route, before the ECO, signoff found its
+netlist, ports, pins and pin order unchanged against the signed base
+(``frozen``), routing clean and drop met, and setup (-163.5 ps at SS, on
+paths through nets whose slew reached 0.687 ns), hold (-17.9 ps at FF),
+clock-pin slew (one pin) and slew (279 pins at SS) missed; those misses
+stand in ``signoff/pending``. The first ECO round's slow session repaired
+setup to +0.9 ps at SS by its own count, short of its 30 ps target, on the staged-line
+registers behind ``pf_ready``; the run was stopped in the ECO before its
+sign-off. No strip views are handed off yet.
 
 The following were not run or not measured:
 
 - Any timing model of shift mode.
-- DRC on the whole die. The deck ran on 44 of its 216 windows.
+- DRC on the whole die. The deck ran on 44 of its 216 windows in the base
+  and not at all (no strip DRC ran in release-fb5333d; strip-route passed on the flow route before the west band) in the strip.
 - LVS at device level. The kit has no LVS deck, so the wires of the layout
   were traced to the pins of the cells.
 - DRC and LVS inside the macros, which have no layout and are taken as

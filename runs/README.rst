@@ -368,6 +368,17 @@ stands beside this file. ``signoff.csv`` holds the figures of the last
      - not counted
      - not counted
 
+   * - `release-fb5333d <release-fb5333d.rst>`_
+     - fb5333d, ``make signoff`` of both revisions from a clean clone, stopped in the strip's ECO
+     - base: signed (SIGNOFF PASS, and ``--release`` PASS); strip: flow route, first ECO round's slow session
+     - base +16.6 (signoff, SS); strip +21.3 after the tree, -163.5 on the flow route (signoff, SS), +0.9 after the first slow session's repair
+     - strip -8,341 on the flow route (signoff)
+     - base +7.9 at FF; strip -17.9 at FF on the flow route (signoff)
+     - 0 (strip: 580,156 um of guides)
+     - base clean (signoff); strip 0 after the fifteenth pass, routing passes (signoff)
+     - base 39,749
+     - base 6,401
+
 Floorplan history
 -----------------
 
