@@ -140,7 +140,13 @@ What comes next for the strip
   at the OR3, with branches north and south, is buffering and may be built by
   the strip; the placement's tree is the flow's repair of that net.
 - Slew on the flow route: the long nets that the tree stage judged on
-  placement estimates (an INVx1 on 40.7 fF) cost the flow route 163 ps before
-  the ECO's slew repair.
+  placement estimates cost the flow route 163 ps before the ECO's slew
+  repair. The worst, ``_46150_`` (INVx1) at (65.0, 45.9) um on the north
+  edge of the pattern table's bank 0, drives ``_46152_`` beside it and three
+  gates at (39.3 to 39.6, 17.8 to 18.4) um, west of that macro: 53 um apart,
+  and 40.7 fF on the route. The base's tree database has the same net over
+  a similar span, from (60.2, 45.1) um to (36.7 to 43.0, 18.9 to 19.2) um,
+  and the base's signoff found no slew miss; its routed length in the two
+  revisions has not been compared yet.
 - Then the strip's ECO, sign-off and views, and release 1.0: one ``make
   signoff`` of both revisions and ``signoff run --release`` on both.
