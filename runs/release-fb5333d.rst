@@ -146,7 +146,11 @@ What comes next for the strip
   gates at (39.3 to 39.6, 17.8 to 18.4) um, west of that macro: 53 um apart,
   and 40.7 fF on the route. The base's tree database has the same net over
   a similar span, from (60.2, 45.1) um to (36.7 to 43.0, 18.9 to 19.2) um,
-  and the base's signoff found no slew miss; its routed length in the two
-  revisions has not been compared yet.
+  and the base's signoff found no slew miss. The route gave that net
+  196.6 um of wire in the strip's flow route against 52.9 um in the signed
+  base (``dbWire`` length on each ``6_final.odb``): a detour of the detailed
+  route, whose first pass left 26,530 violations in the strip against
+  14,354 in the base. The strip's congestion near the north-west corner of
+  the pattern table's bank 0 has not been mapped yet.
 - Then the strip's ECO, sign-off and views, and release 1.0: one ``make
   signoff`` of both revisions and ``signoff run --release`` on both.
