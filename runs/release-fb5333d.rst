@@ -5,9 +5,9 @@ A clean clone of commit fb5333d, with the build folder empty and an empty
 HOME, ran ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` (both
 revisions, base first; two ECO rounds, the Makefile's default from 6acf06a)
 from 20:53. The base ended at 23:05 with every step passed. The strip's
-layout then ran in the same invocation, and the invocation was stopped in
-the strip's ECO to end the working session, so it has no exit status and
-the strip has no sign-off from it. ``../shared`` resolved in the clone's
+layout then ran in the same invocation, and the invocation was stopped at
+01:38 in the strip's first ECO round to end the working session, so it has
+no exit status and the strip has no sign-off from it. ``../shared`` resolved in the clone's
 parent folder, so signoff's ``lock`` check compared the locked limits.
 
 fb5333d differs from the base's release-1b8e77e by the strip's west band
@@ -110,10 +110,15 @@ The ECO's first round:
 - fast session, read at FF: hold -17.89 ps (TNS -278.69 ps); 216 buffers to
   5 ps, then 552 to 10 ps with the 1,366 nets of the 372 paths within 60 ps
   of setup held (RSZ-0064 left some endpoints within the margin); 768 cells
-  changed; its route of every net began at 30,360 and 11,631 violations.
+  changed. Its route of every net (37,220 nets taken up) left 30,360,
+  11,631, 10,352, 2,665, 1,807, 1,332, 1,035, 877, 701, 581, 337 and 245
+  violations after its first twelve passes, from about 00:18 to 01:38 (the base's
+  ECO routes ended at 0 after eight passes, in about 26 minutes).
 
-The invocation was stopped during that route, so no strip sign-off, views,
-project checks or ``--release`` run exist from this run.
+The invocation was stopped at 01:38, in the thirteenth pass of that route,
+to end the working session without a run going. So no strip sign-off,
+views, project checks or ``--release`` run exist from this run, and the
+second ECO round did not start.
 
 The staged-line paths
 ---------------------
@@ -152,5 +157,9 @@ What comes next for the strip
   route, whose first pass left 26,530 violations in the strip against
   14,354 in the base. The strip's congestion near the north-west corner of
   the pattern table's bank 0 has not been mapped yet.
+- The routes of the strip converge slowly (15 passes for the flow route,
+  over 12 for the ECO's, against 6 and 8 in the base): the congestion of the
+  strip's core, narrowed and with the west band, is to be mapped at global
+  route before the next layout.
 - Then the strip's ECO, sign-off and views, and release 1.0: one ``make
   signoff`` of both revisions and ``signoff run --release`` on both.
