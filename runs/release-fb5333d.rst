@@ -7,8 +7,9 @@ revisions, base first; two ECO rounds, the Makefile's default from 6acf06a)
 from 20:53. The base ended at 23:05 with every step passed. The strip's
 layout then ran in the same invocation, and the invocation was stopped at
 01:38 in the strip's first ECO round to end the working session, so it has
-no exit status and the strip has no sign-off from it. ``../shared`` resolved in the clone's
-parent folder, so signoff's ``lock`` check compared the locked limits.
+no exit status and the strip has no sign-off from it. Signoff's ``lock``
+check ran and passed in this run; in release-1b8e77e's clone it had found
+nothing to compare.
 
 fb5333d differs from the base's release-1b8e77e by the strip's west band
 (6acf06a, `strip-band <strip-band.rst>`_), the Makefile's ECO default of two
