@@ -165,4 +165,11 @@ export SKIP_BUFFER_REMOVAL = 1
 export REMOVE_ABC_BUFFERS = 0
 export SWAP_ARITH_OPERATORS =
 export CLUSTER_FLOPS = 0
+
+# Since the strip may not remove buffers, the ECO's slow session takes a branch of a buffer tree that
+# doubles back by more than this (um) on a setup path to the tree's root through a new buffer
+# (flow/scripts/reroot_buffers.tcl). The branch trades the old buffer's delay for the new one's, so it
+# gains about the detour's wire, a few picoseconds under 20 um.
+export ECO_REROOT_DETOUR = 20
+export ECO_REROOT_BUFFER = BUFx6f_ASAP7_75t_SL
 endif

@@ -117,6 +117,18 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
   set extra_nets [split_clock_nets $::env(ECO_CLOCK_SLEW)]
 }
 
+# Re-root buffer trees that double back on setup paths (flow/scripts/reroot_buffers.tcl), where the
+# flow configuration gives ECO_REROOT_DETOUR (um) and the new buffers' master (ECO_REROOT_BUFFER).
+# The changed nets keep their extraction until the route, and the new ones have none: the estimate
+# of single nets crashes the timer here (computeAverageCutResistance), as for the clock split. The
+# next round reads them routed.
+if {[env_var_equals ECO_SETUP 1] && [env_var_exists_and_non_empty ECO_REROOT_DETOUR]} {
+  source $::env(PROJECT_DIR)/flow/scripts/reroot_buffers.tcl
+  dict for {name net} [reroot_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_REROOT_DETOUR) $::env(ECO_REROOT_BUFFER)] {
+    dict set extra_nets $name $net
+  }
+}
+
 # Delay cells serve hold repair only. In release-72c58c0 the slow session's repair_design drove the
 # 115 um net to u_axi_regs.read_word[8]/D from an HB1xp67 (wire9279), which signoff read at 0.66 ns
 # of slew at SS and 25.7 fF (limits 0.32 ns, 23.04 fF).
