@@ -379,6 +379,17 @@ stands beside this file. ``signoff.csv`` holds the figures of the last
      - base 39,749
      - base 6,401
 
+   * - `strip-reroot <strip-reroot.rst>`_
+     - 86e0e41, the strip's ECO on release-fb5333d's strip route, stopped in its first round's route
+     - first ECO round's slow session; its route unfinished
+     - +4.4 after the slow session's repair, by its own count on the round's input extraction (head[7])
+     - not judged
+     - -17.9 at FF before the fast session's repair
+     - not read
+     - 188 after the 23rd pass, when stopped
+     - not counted
+     - not counted
+
 Floorplan history
 -----------------
 

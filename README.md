@@ -31,21 +31,34 @@ The run rebuilt the base database of release-1b8e77e bit for bit. The RTL,
 the reference model and the testbench are complete at full size, and the
 RTL is frozen.
 
-The strip revision is **not signed off**. The same run placed it with a west
-band kept half free for the tree's buffers ([strip-band](runs/strip-band.rst)),
-built its tree (+21.3 ps of setup at SS) and routed it; on the flow route
-signoff read -163.5 ps of setup at SS, and the first ECO round's slow session
-stopped at +0.9 ps on the staged-line registers behind `pf_ready`. The run was
-stopped in the strip's ECO, before its sign-off, to end the working session.
-Its misses stand in [signoff/pending](signoff/pending).
+The strip revision is **not signed off**. Three attempts at its setup have
+each ended in an ECO whose route did not converge in its working session, so
+no strip ECO has finished and the strip has no sign-off:
+
+1. the strip as placed ([strip-route](runs/strip-route.rst)): flow route
+   -96.3 ps of setup at SS, the best routed strip so far; its ECO's repair
+   stopped at -24.0 ps on the staged-line registers behind `pf_ready`;
+2. a west band kept half free for the tree's buffers
+   ([strip-band](runs/strip-band.rst), routed in
+   [release-fb5333d](runs/release-fb5333d.rst)): +21.3 ps after the tree, but
+   -163.5 ps on the flow route; the ECO's repair stopped at +0.9 ps;
+3. the ECO taking buffer-tree branches that double back to their root through
+   new buffers ([strip-reroot](runs/strip-reroot.rst), 86e0e41): the repair
+   stopped at +4.4 ps on `head[7]` by its own count, and the round's route
+   stood at 188 violations after 23 passes when it was stopped.
+
+The strip's routes converge slowly: the same cells in 5.3% less core, and the
+band's placeholders raised the placer's density target from 0.72 to 0.77
+([strip-reroot](runs/strip-reroot.rst)). Its misses stand in
+[signoff/pending](signoff/pending).
 
 Open:
-- the strip's ECO and sign-off, its views, and release 1.0 (`make signoff`
-  giving `SIGNOFF PASS` for both revisions from one clean checkout, then
-  `signoff run --release` on both);
-- the strip's worst paths: `pf_ready` fans out through the placement's
-  buffer tree to the 48 staged-line registers along the whole west edge, and
-  the strip may not remove buffers.
+- the strip's setup, clock-pin slew and signal slew, which only a finished
+  ECO can repair, and the ECO route's convergence in the strip's crowded core;
+- release 1.0 (`make signoff` for both revisions from one clean checkout,
+  then `signoff run --release` on both). With three attempts missed, the
+  strip may go on from its best routed database, with the README saying that
+  it is not signed off.
 
 Figures are from release-fb5333d: one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`
 from a clean checkout of fb5333d, with an empty build folder and an empty HOME
