@@ -129,8 +129,8 @@ It runs `signoff run signoff/isere_spp.toml --only lock,design,bench,mutants,cov
 (the twelve bench runs on the RTL, the mutation check and coverage), then the flow
 through placement (`make place`), the floorplan and scan check with its nine
 planted faults, and `signoff run --early` on the placed database. `.ci/run` took 17
-minutes with `NUM_CORES=3`, beside a 12-thread release run, from a clean
-checkout of 8ab8e4c with an empty HOME (passed). An earlier try, of e5c8434,
+minutes with `NUM_CORES=3`, beside a 12-thread ECO run, from a clean
+checkout of 86e0e41 with an empty HOME (passed). An earlier try, of e5c8434,
 once stopped in the mutation check, whose bench script could not be started
 while the machine was loaded (`prlimit: ... Text file busy`, a fault of the
 run, not of the design); it passed when run again.
