@@ -133,3 +133,22 @@ took up 1,515 changed and 10,713 covering nets, and its route read 44,222,
 8,662 and 6,136 violations after its first three passes in 90 minutes, where
 the full route read 30,778, 11,526 and 10,623. It was stopped there: its
 counts gave no sign of a faster convergence for the strip.
+
+What comes next
+---------------
+
+- The strip's ECO route is what no attempt got past: a route of every net
+  from the guides after the first round's 389 slow-session changes and 768
+  hold cells read 188 violations after 23 passes, where each of the base's
+  ECO routes ended at 0 after eight. The fast session repairs the strip's
+  97 hold misses at FF (worst -17.9 ps) to a 10 ps margin with 768 cells;
+  whether fewer of them would let the route converge has not been tried.
+- Three attempts have missed the strip's setup, clock-pin slew and slew
+  targets, so by the release's rule these stay in ``signoff/pending`` and
+  the release goes on from the strip's best routed database, with the
+  README saying that it is not signed off. The best routed strip is
+  strip-route's flow route (no west band, -96.3 ps at SS); the committed
+  configuration keeps the band, whose flow route read -163.5 ps.
+- ``make signoff REVISIONS=strip ECO_ROUNDS=0`` would sign the flow route
+  itself: with no round, the ECO target copies the route into the ECO's
+  variant and writes its report and GDS (read from the Makefile, not run).
