@@ -386,7 +386,7 @@ stands beside this file. ``signoff.csv`` holds the figures of the last
      - not judged
      - -17.9 at FF before the fast session's repair
      - not read
-     - 188 after the 23rd pass, when stopped
+     - 1,429 after the 26th pass (167 after the 25th), when stopped
      - not counted
      - not counted
 

@@ -79,11 +79,15 @@ release-fb5333d, took up the wires of 37,336 nets and routed from the
 guides. Its detailed route left::
 
     30778 11526 10623 2884 1859 1472 1297 1065 1003 953 605 430 338 299 245
-    204 201 449 316 206 197 192 188
+    204 201 449 316 206 197 192 188 188 167 1429
 
-violations after its first 23 passes (DRT-0199), at about ten minutes a pass
+violations after its first 26 passes (DRT-0199), at about ten minutes a pass
 from the tenth on; release-fb5333d's route of the same round, before the
-change, read 30,360 to 245 over its first twelve passes.
+change, read 30,360 to 245 over its first twelve passes. The run was stopped
+at 06:48, in the 27th pass, to end the working session without a run going:
+the route had not converged, so this attempt has no routed database, no
+extraction and no sign-off, and its slacks are the slow session's estimates
+above.
 
 Why the strip's routes converge slowly
 --------------------------------------
@@ -139,7 +143,7 @@ What comes next
 
 - The strip's ECO route is what no attempt got past: a route of every net
   from the guides after the first round's 389 slow-session changes and 768
-  hold cells read 188 violations after 23 passes, where each of the base's
+  hold cells read 1,429 violations after 26 passes (167 after 25), where each of the base's
   ECO routes ended at 0 after eight. The fast session repairs the strip's
   97 hold misses at FF (worst -17.9 ps) to a 10 ps margin with 768 cells;
   whether fewer of them would let the route converge has not been tried.

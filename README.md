@@ -45,7 +45,8 @@ no strip ECO has finished and the strip has no sign-off:
 3. the ECO taking buffer-tree branches that double back to their root through
    new buffers ([strip-reroot](runs/strip-reroot.rst), 86e0e41): the repair
    stopped at +4.4 ps on `head[7]` by its own count, and the round's route
-   stood at 188 violations after 23 passes when it was stopped.
+   stood at 1,429 violations after 26 passes (167 after 25) when it was
+   stopped.
 
 The strip's routes converge slowly: the same cells in 5.3% less core, and the
 band's placeholders raised the placer's density target from 0.72 to 0.77
