@@ -1097,7 +1097,8 @@ package spp_model_pkg;
         cfg_train = TRAIN_DEFAULT;
         cfg_la = LA_DEFAULT;
       end
-      if (!pin.rst_ctrl_n && !core_rst_n) begin
+      // Both resets: rst_ctrl_n low while the core side is in reset or its pin is low
+      if (!pin.rst_ctrl_n && (!core_rst_n || !pin.rst_core_n)) begin
         bvalid = 0;
         bresp = 0;
         rvalid = 0;

@@ -354,7 +354,7 @@ module isere_spp_tb;
   // Protocol checks: outputs held until taken, each prefetch and response once
   function automatic void check_protocol(pins_t p);
     bit core_running = model.core_rst_n;
-    bit both_resets = !core_running && !p.rst_ctrl_n && p.ctrl_edge;
+    bit both_resets = (!core_running || !p.rst_core_n) && !p.rst_ctrl_n && p.ctrl_edge;
 
     // Prefetch held until taken, each queued line delivered once
     if (core_was_known && core_running && seen_pf_valid && !p.pf_ready) begin
@@ -998,7 +998,7 @@ module isere_spp_tb;
     finish_run();
   endtask
 
-  // Test: ctrl reset alone in mid-traffic
+  // Test: ctrl reset alone in mid-traffic, then both resets
   task automatic test_reset_ctrl();
     bit [31:0] value;
     bit [1:0] resp;
@@ -1118,7 +1118,111 @@ module isere_spp_tb;
     next_access_cycle = edge_count + 2;
     streams_on = 1;
     run_cycles(300);
+
+    both_resets_at_one_edge();
     finish_run();
+  endtask
+
+  // Both resets meeting at one ctrl edge, with a read and a write response owed
+  task automatic send_counted_accesses(int count);
+    longint first = edge_count + 4;
+    for (int i = 0; i < count; i++)
+      queue_access(first + 4 * i, {34'h0_0bee_0000 + 34'(i), 6'd7}, 16'h5A5A, 6'd2, 1, 0, 0);
+    run_cycles(4 * count + 40);
+  endtask
+
+  task automatic owe_responses(bit [31:0] la_thresh);
+    int guard = 0;
+    bready_percent = 0;
+    rready_percent = 0;
+    ctrl_tick();
+    ctrl_tick();
+    s_axi_araddr = ADDR_COUNTERS + 12'(4 * int'(ACCESSES));
+    s_axi_arvalid = 1;
+    s_axi_awaddr = ADDR_LA_THRESH;
+    s_axi_wdata = la_thresh;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    do begin
+      ctrl_tick();
+      if (hs_aw) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+      end
+      if (hs_ar) s_axi_arvalid = 0;
+      guard++;
+      if (guard > 10) finish_fail("read and write before the resets never taken");
+    end while (s_axi_awvalid || s_axi_arvalid);
+    ctrl_tick();
+    if (!s_axi_bvalid || !s_axi_rvalid) fail("responses not owed before the resets");
+  endtask
+
+  // From the ctrl edge that samples both pins low until new transfers, no response is owed
+  task automatic expect_none_owed(string which, int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      if (s_axi_bvalid || s_axi_rvalid)
+        fail($sformatf("%s: bvalid %0d rvalid %0d after both resets", which, s_axi_bvalid, s_axi_rvalid));
+      tick();
+    end
+  endtask
+
+  task automatic answer_and_clear();
+    bit [31:0] value;
+    bready_percent = 100;
+    rready_percent = 100;
+    wait_clear();
+    read_counter(ACCESSES, value);
+    if (value != 0) fail($sformatf("ACCESSES reads %0d after both resets", value));
+  endtask
+
+  task automatic both_resets_at_one_edge();
+    bit [31:0] value;
+    int hold;
+    quiet(20);
+    write_register(ADDR_COUNTER_CLEAR, 1);
+    run_cycles(8);
+
+    // Case A: the ctrl pin falls after ctrl edge C0 and the core pin a cycle
+    // later; ctrl edge C1 samples both low and the ctrl pin rises after it
+    send_counted_accesses(8);
+    read_counter(ACCESSES, value);
+    if (value != 8) fail($sformatf("ACCESSES reads %0d before the resets, not 8", value));
+    owe_responses(32'h11);
+    $display("both resets, ctrl pin first, one ctrl edge in the ctrl reset");
+    ctrl_tick();
+    rst_ctrl_n = 0;
+    tick();
+    rst_core_n = 0;
+    tick();
+    if (!last_ctrl_edge) finish_fail("case A is off the ctrl phase");
+    rst_ctrl_n = 1;
+    hold = 2 + random_below(8);
+    expect_none_owed("ctrl first", hold);
+    rst_core_n = 1;
+    $display("core pin high %0d cycles after the ctrl pin", hold);
+    expect_none_owed("ctrl first", 300);
+    answer_and_clear();
+
+    // Case B: the core pin is low only in the cycle that ends at C1, and the
+    // ctrl pin is low from after C0 through C2
+    send_counted_accesses(8);
+    owe_responses(32'h22);
+    $display("both resets, a core reset of one cycle inside the ctrl reset");
+    ctrl_tick();
+    rst_ctrl_n = 0;
+    tick();
+    rst_core_n = 0;
+    tick();
+    if (!last_ctrl_edge) finish_fail("case B is off the ctrl phase");
+    rst_core_n = 1;
+    expect_none_owed("one-cycle core reset", 2);
+    if (!last_ctrl_edge) finish_fail("case B lost the ctrl phase");
+    rst_ctrl_n = 1;
+    expect_none_owed("one-cycle core reset", 300);
+    answer_and_clear();
+    read_register(ADDR_LA_THRESH, value);
+    if (value != 25) fail($sformatf("LA_THRESH reads %0d after both resets, not its default 25", value));
   endtask
 
   // Test: back-pressure on the prefetch and response channels
