@@ -388,6 +388,7 @@ module isere_spp #(
     .clk                   (clk_core),
     .clk_ctrl              (clk_ctrl),
     .rst_core_n            (core_rst_n),
+    .rst_core_pin_n        (rst_core_n),
     .rst_ctrl_n            (rst_ctrl_n),
     .s_axi_awvalid         (s_axi_awvalid),
     .s_axi_awready         (s_axi_awready),

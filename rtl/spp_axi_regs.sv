@@ -6,6 +6,7 @@ module spp_axi_regs #(
   input  logic        clk,
   input  logic        clk_ctrl,
   input  logic        rst_core_n,
+  input  logic        rst_core_pin_n,
   input  logic        rst_ctrl_n,
 
   input  logic        s_axi_awvalid,
@@ -118,9 +119,15 @@ module spp_axi_regs #(
 
   assign s_axi_wready = s_axi_awready;
 
-  // Keep an owed response through a ctrl-only reset
+  // Both resets: a ctrl edge that samples rst_ctrl_n low while the core side
+  // is in reset or the rst_core_n pin is low drops the owed responses. A
+  // ctrl-only reset keeps them.
+  logic both_resets;
+
+  assign both_resets = !rst_ctrl_n && !(rst_core_n && rst_core_pin_n);
+
   always_ff @(posedge clk_ctrl) begin
-    if (!rst_ctrl_n && !rst_core_n) begin
+    if (both_resets) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp  <= RESP_OKAY;
     end else if (write_fire) begin
@@ -252,7 +259,7 @@ module spp_axi_regs #(
   end
 
   always_ff @(posedge clk_ctrl) begin
-    if (!rst_ctrl_n && !rst_core_n) begin
+    if (both_resets) begin
       s_axi_rvalid <= 1'b0;
       s_axi_rdata  <= '0;
       s_axi_rresp  <= RESP_OKAY;
