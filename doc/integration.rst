@@ -284,22 +284,29 @@ budgets.
      - After release
    * - ``rst_core_n``
      - Registered once beside its pin, so the core side enters reset one
-       edge after the pin. ``pf_valid`` is 0, accesses and eviction notices
-       are ignored and not counted, every counter reads 0 and ``STATUS``
-       bit 0 is 1. The AXI slave and the configuration work on.
+       edge after the pin. The core side is cleared at the edge that ends
+       its first cycle in reset. From the second cycle, ``pf_valid`` is 0
+       and every counter reads 0. A prefetch offered in the first cycle is
+       delivered if ``pf_ready`` is 1 at its end. Accesses and eviction
+       notices are ignored and not counted, ``STATUS`` bit 0 is 1, and bit 1
+       is 1 from the second cycle. The AXI slave and the configuration work
+       on.
      - F0 is the second edge that samples the pin high. The macros are
-       cleared at F1 to F256 while ``STATUS`` bit 1 is 1, and accesses and
-       notices up to F256 are dropped and counted in ``CLEAR_DROPS``. An
+       cleared at F1 to F256, ``STATUS`` bit 1 stays 1 to F256, and
+       accesses and notices up to F256 are dropped and counted in
+       ``CLEAR_DROPS``. An
        access in the cycle that ends at F257 is accepted.
    * - ``rst_ctrl_n``
      - Sampled at ctrl edges. Every AXI ready is 0 and the configuration
        registers return to their defaults, which the core side uses at
-       once. Responses already owed survive.
+       once. An owed response completes at the ctrl edge with its ready
+       high, as at any other time.
      - A transfer whose valid is high in the first ctrl cycle after the
        release gets its ready in the next ctrl cycle.
    * - Both
-     - As above, and owed responses are dropped at a ctrl edge with
-       ``rst_ctrl_n`` low while the core side is in reset.
+     - As above, and owed responses are dropped at a ctrl edge that samples
+       ``rst_ctrl_n`` low while ``rst_core_n`` is low at its pin or the core
+       side is in reset.
      - As above.
 
 No order between the two is required. At power-up, assert both together,

@@ -177,14 +177,13 @@ independent.
 
 Write
     In the ctrl cycle after it sees ``awvalid`` and ``wvalid`` both high, with
-    no write response owed, the slave raises ``awready`` and ``wready``
-    together. Address and data are therefore always taken at the same edge.
+    ``bvalid`` low, the slave raises ``awready`` and ``wready`` together. Address and data are therefore always taken at the same edge.
     The register is written at that edge, and ``bvalid`` rises with
     ``bresp``. ``bvalid`` stays high until the edge with ``bready`` high.
 
 Read
-    In the ctrl cycle after it sees ``arvalid``, with no read response owed,
-    the slave raises ``arready``. At the handshake edge ``rdata`` and
+    In the ctrl cycle after it sees ``arvalid``, with ``rvalid`` low, the
+    slave raises ``arready``. At the handshake edge ``rdata`` and
     ``rresp`` are loaded and ``rvalid`` rises, until the edge with ``rready``
     high.
 
@@ -202,7 +201,8 @@ The address bits 1:0 are ignored.
    * - Write to a read-only register, or to an address not in the map
      - SLVERR, nothing changes.
    * - Read of a register in the map
-     - OKAY with its value; ``COUNTER_CLEAR`` reads 0.
+     - OKAY with its value; ``COUNTER_CLEAR`` reads 0. Bits that the
+       register does not have read as 0.
    * - Read of an address not in the map
      - SLVERR with data 0.
    * - Write or read whose handshake falls on a ctrl edge with
@@ -259,7 +259,9 @@ Registers
      - ``STATUS``
      - RO
      - 
-     - bit 0: the core side is in reset. bit 1: the post-reset clear runs.
+     - bit 0: the core side is in reset. bit 1: the post-reset clear has
+       not finished. It is 1 from the second cycle in reset to F256, and
+       keeps its previous value in the first.
    * - 0x01C
      - ``PARAMS``
      - RO
@@ -329,8 +331,9 @@ The counters are read-only, 32 bits, and wrap.
 
 A counter changes at most four core cycles after its event, so read
 counters after the traffic that they count has drained. A write of 1 to
-``COUNTER_CLEAR`` holds every counter at 0 for the two core cycles of the
-ctrl cycle that follows the write; events in those cycles are not counted.
+``COUNTER_CLEAR`` at ctrl edge W sets every counter to 0 at core edges W+1
+and W+2, so a read at the next ctrl edge returns 0. An event is lost when
+its counter would change at one of those edges.
 
 
 Requests that meet
@@ -387,12 +390,14 @@ Reset
 Core reset alone
     The core side takes ``rst_core_n`` through one register, so it enters and
     leaves reset one edge after the pin (*Isere-SPP design plan*, Clocks and
-    resets). In reset the core side is cleared: ``pf_valid`` is 0, every counter reads 0 over
-    AXI, ``STATUS`` bit 0 is 1, and the AXI slave and the configuration work
-    on. For 257 cycles after the reset ends (edges F0 to F256 of the plan) the
-    macros are cleared:
-    ``STATUS`` bit 1 is 1, and accesses and eviction notices are dropped and
-    counted in ``CLEAR_DROPS``. An access or notice in the first cycle after
+    resets). The core side is cleared at the edge that ends its first cycle
+    in reset. From the second cycle, ``pf_valid`` is 0 and every counter
+    reads 0. A prefetch offered in the first cycle is delivered if
+    ``pf_ready`` is 1 at its end. In reset ``STATUS`` bit 0 is 1, and the
+    AXI slave and the configuration work on. For 257 cycles after the reset
+    ends (edges F0 to F256 of the plan) the macros are cleared, and accesses
+    and eviction notices are dropped and counted in ``CLEAR_DROPS``.
+    ``STATUS`` bit 1 is 1 from the second cycle in reset to F256. An access or notice in the first cycle after
     the reset ends is such a drop. The first access accepted is one in the
     cycle after the clear's last edge.
 
@@ -401,14 +406,15 @@ Ctrl reset alone
     configuration registers return to their defaults, which the core side
     uses at once. A transfer whose handshake falls on the first of those
     edges (the ready was raised before) is not performed and is answered
-    with SLVERR. Responses owed at a ctrl reset, and those of such transfers,
-    stay owed through it: ``bvalid`` and ``rvalid`` with their response and
-    data are cleared only at a ctrl edge with ``rst_ctrl_n`` low while the
-    core side is in reset. The AXI fabric
-    keeps running through a ctrl-only reset, and must be reset together with
-    the block when both resets are asserted. A transfer whose valid is high in
+    with SLVERR. An owed response completes at the ctrl edge with its ready
+    high, in a ctrl reset as at any other time. The AXI fabric keeps running
+    through a ctrl-only reset, and must be reset together with the block
+    when both resets are asserted. A transfer whose valid is high in
     the first ctrl cycle after the reset ends gets its ready in the next ctrl
     cycle and completes normally.
 
 Both resets
-    Everything above, and owed responses are dropped.
+    Everything above, and owed responses are dropped: ``bvalid`` and
+    ``rvalid`` with their response and data are cleared at a ctrl edge that
+    samples ``rst_ctrl_n`` low while ``rst_core_n`` is low at its pin or the
+    core side is in reset. No order between the two resets is required.

@@ -370,8 +370,8 @@ The sum is the sum of the five weights, from -80 to +75. With
 
 The thresholds are signed 8-bit values. With ``CTRL.FILTER`` at 0 every
 candidate is *normal*; candidates still read their weights, and the flag
-still comes from the sum. ``CTRL.FILTER`` and the thresholds are taken in
-cycle 7, ``CTRL.TRAIN`` in the cycle that posts an event, and
+still comes from the sum. ``CTRL.FILTER``, ``ISSUE_THRESH``, ``LOW_THRESH``
+and ``TRAIN_THRESH`` are taken in cycle 7, ``CTRL.TRAIN`` in the cycle that posts an event, and
 ``LA_THRESH`` in the cycle that computes the confidence. The *under-threshold flag* of a decision is
 ``|sum| < TRAIN_THRESH``. ``CANDIDATES`` counts every decision,
 ``ISSUED_NORMAL``, ``ISSUED_LOW`` and ``REJECTED`` count each kind.
@@ -615,8 +615,10 @@ reset of every core-side register, because the pin's budget leaves about
 therefore follows the pin one edge late: it is *in reset* in each cycle after
 an edge that sampled ``rst_core_n`` low.
 
-In reset the pipelines, the queues, the buffers, the walk and the counters are
-cleared and ``pf_valid`` is 0. Call F0 the first edge at which the core side
+The core side (the pipelines, the queues, the buffers, the walk and the
+counters) is cleared at the edge that ends its first cycle in reset. From the
+second cycle, ``pf_valid`` is 0 and every counter reads 0. A prefetch offered
+in the first cycle is delivered if ``pf_ready`` is 1 at its end. Call F0 the first edge at which the core side
 is out of reset, which is the second edge that samples ``rst_core_n`` high.
 The table clear writes zero to rows 0 to 255 of all 17 macros in parallel at
 edges F1 to F256, so the macro enables come from a register. Accesses and
