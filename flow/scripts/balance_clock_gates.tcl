@@ -120,6 +120,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
         $buffer setPlacementStatus PLACED
         # A net named like the buffer makes the written netlist illegal Verilog
         set new_net [odb::dbNet_create $block ${gate_name}_balance_net_$serial]
+        incr serial
         $new_net setSigType CLOCK
         [$gate findITerm CLK] disconnect
         [$buffer findITerm A] connect $net
