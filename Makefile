@@ -90,7 +90,10 @@ strip-inputs:
 ECO_VARIANT = $(VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/isere_spp/$(ECO_VARIANT)
-ECO_ROUNDS ?= 2
+# The strip takes no round: each of its ECO routes was stopped unconverged after hours (the last at
+# 1,429 violations after 26 passes, runs/strip-reroot.rst), so its sign-off reads the flow's route
+# and its misses stand in signoff/pending.
+ECO_ROUNDS ?= $(if $(filter strip,$(OUTLINE)),0,2)
 # The fast session takes up every net and routes from the guides. Routing only the changed nets and
 # those over the changed cells cost as much, and in closure-67587c7 it stopped on a pin without
 # access (DRT-1231) and, started again in the same session, ended with 2,356 violations.
