@@ -1039,7 +1039,8 @@ scripts as the base with these differences:
 RTL freeze
 ----------
 
-The RTL is frozen at commit 909b60f, the last change to ``rtl/``, which the
-first pass to GDS was built from. From then on an RTL change needs a reason
-from a report, a review or a failing test, and its commit names that reason.
-Coverage runs in CI from the freeze on.
+The RTL was frozen at commit 909b60f, which the first pass to GDS was built
+from. From then on an RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason. Coverage runs in CI from the
+freeze on. Since the freeze ``rtl/`` has changed once, at 39e8c5d, whose
+commit names the failing bench test.
