@@ -84,16 +84,20 @@ strip-inputs:
 # and repairs slew, setup and hold; the fast one repairs hold, then routes the design again and
 # extracts the result, once for both, since a route after an ECO costs about a whole detailed route
 # (runs/eco-corner.rst). A round in which neither session changes anything ends the ECO, and so does
-# round ECO_ROUNDS. Two rounds signed the base off (release-1b8e77e), and each round costs about half
-# an hour at twelve threads. The flow's final report and GDS then follow on the variant, with the
-# route's constraints.
+# round ECO_ROUNDS. Two rounds signed the base off in release-1b8e77e; in release-bd7f178 the second
+# left setup -4.0 ps at SS on 3 endpoints behind pf_ready and 10 pins over the slew limit, so the base
+# takes three. Each round costs about half an hour at twelve threads. The flow's final report and
+# GDS then follow on the variant, with the route's constraints.
 ECO_VARIANT = $(VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/isere_spp/$(ECO_VARIANT)
 # The strip takes no round: each of its ECO routes was stopped unconverged after hours (the last at
 # 1,429 violations after 26 passes, runs/strip-reroot.rst), so its sign-off reads the flow's route
 # and its misses stand in signoff/pending.
-ECO_ROUNDS ?= $(if $(filter strip,$(OUTLINE)),0,2)
+ECO_ROUNDS ?= $(if $(filter strip,$(OUTLINE)),0,3)
+# ECO_FROM=N takes the ECO up again after its round N, from 7_eco_N.odb, without starting over;
+# since each round repeats exactly at a fixed thread count, the result is that of a whole run.
+ECO_FROM ?= 0
 # The fast session takes up every net and routes from the guides. Routing only the changed nets and
 # those over the changed cells cost as much, and in closure-67587c7 it stopped on a pin without
 # access (DRT-1231) and, started again in the same session, ended with 2,356 violations.
@@ -104,13 +108,15 @@ ECO_CORNER = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 	run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_corner.tcl
 .PHONY: eco
 eco:
+ifeq ($(ECO_FROM),0)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_3_scan.odb $(RESULTS)/scan_chains.json $(ECO_RESULTS)/
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/7_eco_0.odb
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/7_eco_0.spef
-	@last=0; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+endif
+	@last=$(ECO_FROM); \
+	for round in $$(seq $$(($(ECO_FROM) + 1)) $(ECO_ROUNDS)); do \
 	  echo "make eco: round $$round"; \
 	  ECO_INPUT=$(ECO_RESULTS)/7_eco_$$last.odb ECO_OUTPUT=$(ECO_RESULTS)/7_eco_$${round}_slow.odb \
 	    ECO_SETUP=1 ECO_CLOCK_SLEW=55 ECO_ROUTE=none $(ECO_CORNER) CORNERS=slow RUN_LOG_NAME_STEM=7_eco_$${round}_slow || exit 1; \
