@@ -114,6 +114,7 @@ ifeq ($(ECO_FROM),0)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_3_scan.odb $(RESULTS)/scan_chains.json $(ECO_RESULTS)/
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/7_eco_0.odb
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/7_eco_0.spef
+	$(if $(filter strip,$(OUTLINE)),cp $(RESULTS)/base_floorplan.odb $(ECO_RESULTS)/)
 endif
 	@last=$(ECO_FROM); \
 	for round in $$(seq $$(($(ECO_FROM) + 1)) $(ECO_ROUNDS)); do \
