@@ -12,20 +12,19 @@ behaviour at the ports is in *Isere-SPP interface*, the design in
 
 The block ships in two outlines, the base and the strip. They share the
 netlist, the constraints and every west and south pin, and differ in the
-east edge. The base is signed off: one ``make signoff`` from a clean checkout
-of fb5333d, run release-fb5333d, gave ``SIGNOFF PASS`` for it, and
-``signoff run --release`` passed on the same database. That run rebuilt the
-base database of release-1b8e77e bit for bit. The strip is not signed off:
-the same run placed, built the tree for and routed it, and its timing ECO had
-not ended when the run was stopped (runs/release-fb5333d.rst). Its figures
-below come from that run's flow route, before the ECO, where they are given;
-its views have not been written.
+east edge. Neither is signed off on the current RTL. Run release-bd7f178
+(``make signoff`` for the base from a clean checkout of bd7f178, with the
+strip built beside it in the same checkout) left the base, after two ECO
+rounds, 4.0 ps short of setup at SS on 3 endpoints behind ``pf_ready`` and
+10 pins over the slew limit, and the strip, which takes no ECO round, with
+setup, hold and slew missed on its flow route (see Status). Both passed
+every other check of signoff.
 
-Base figures come from release-fb5333d, on the design after its timing ECO
-(variant ``base-eco``), unless another run is named. Port slacks come from
-``make port-slacks`` on that run's signoff output: OpenSTA on signoff's
-database and extraction under ``func.sdc``, one corner a session, as
-signoff times them.
+Figures come from release-bd7f178: the base after its ECO (variant
+``base-eco``) and the strip's flow route (variant ``strip-eco``), unless
+another run is named. Port slacks come from ``make port-slacks`` on that
+run's signoff output: OpenSTA on signoff's database and extraction under
+``func.sdc``, one corner a session, as signoff times them.
 
 
 Outline
@@ -39,38 +38,35 @@ Outline
      - Base
      - Strip
    * - Die
-     - 173.016 by 116.100 um (20,087 um\ :sup:`2`)
-     - 163.944 by 116.100 um (19,034 um\ :sup:`2`)
+     - 173.178 by 116.100 um (20,106 um\ :sup:`2`)
+     - 164.052 by 116.100 um (19,046 um\ :sup:`2`)
    * - Core
-     - 170.856 by 113.940 um (19,467 um\ :sup:`2`)
-     - 161.784 by 113.940 um (18,434 um\ :sup:`2`)
+     - 171.018 by 113.940 um (19,486 um\ :sup:`2`)
+     - 161.892 by 113.940 um (18,446 um\ :sup:`2`)
    * - Core to die edge
      - 1.08 um on every side (four rows)
      - 1.08 um on every side
    * - Starting utilization
-     - 50.00%
-     - 55.00%
+     - 50.03%
+     - 55.06%
    * - Short edge
      - west and east
      - west and east
    * - Placed cells
-     - 39,749 (6,401 um\ :sup:`2`) after the ECO
-     - not counted: the strip's ECO has not ended
+     - 40,079 (6,435 um\ :sup:`2`) after the ECO
+     - 38,985 (6,342 um\ :sup:`2`) on the flow route
 
 All coordinates in this document and in the pin and macro files count
 from the lower-left corner of the die.
 
 The width of the strip follows from the rule that its starting
-utilization reads 55% at the height of the base. The frozen scan netlist
-holds 5,683.4 um\ :sup:`2` of cells, and the 17 macros take 8,099.7
-um\ :sup:`2`::
+utilization reads 55% at the height of the base. The outline script reads
+5,696.3 um\ :sup:`2` of cells in the frozen scan netlist and 8,099.7
+um\ :sup:`2` in the 17 macros, and snaps the width to whole sites: 2,998
+sites of 0.054 um, 161.892 um, where the starting utilization reads 55.06%.
 
-    core area = 8,099.7 + 5,683.4 / 0.55 = 18,433.2 um2
-    width     = 18,433.2 / 113.94       = 161.78 um
-              = 2,996 sites of 0.054 um = 161.784 um
-
-The east edge therefore moves 9.072 um west (5.3% of the core width). The
-base keeps its macros out of the eastern 6% of its core (10.25 um); the
+The east edge therefore moves 9.126 um west (5.3% of the core width). The
+base keeps its macros out of the eastern 6% of its core (10.26 um); the
 strip has no such reserve, and its macros are placed again by the same
 script (see Macros).
 
@@ -117,7 +113,7 @@ counts from the south, along the south edge from the west. The pins are
      - ``clk_core``
      - 1
      - M5
-     - x 95.388
+     - x 95.436
    * - East
      - ``ev_valid``, ``ev_used``, ``ev_addr``
      - 42
@@ -132,7 +128,7 @@ counts from the south, along the south edge from the west. The pins are
 All south pins lie west of x = 95.4 um, which is 55% of the die width of
 the base and 58% of that of the strip. The flow holds
 ``clk_core``, the easternmost, west of 85% of the die width of the base
-(147.1 um), which is within the western 90% of the strip (147.5 um).
+(147.2 um), which is within the western 90% of the strip (147.6 um).
 Signals are routed on M2 to M7 only. Note that the abstract marks
 ``clk_core`` as ``USE SIGNAL``, so you may have to declare it a clock at
 the top.
@@ -147,11 +143,11 @@ The two outlines differ only as follows.
      - Base
      - Strip
    * - East edge
-     - x = 173.016 um
-     - x = 163.944 um
+     - x = 173.178 um
+     - x = 164.052 um
    * - ``ev_valid``, ``ev_used``, ``ev_addr``
-     - 42 pins on M4 at x = 173.016 um, y 44.460 to 71.676 um
-     - the same 42 pins, order and layer, moved with the east edge to x = 163.944 um (signoff ``frozen``: 0 changes to the pin order, 42 east pin shapes excepted)
+     - 42 pins on M4 at x = 173.178 um, y 44.460 to 71.676 um
+     - the same 42 pins, order and layer, moved with the east edge to x = 164.052 um (signoff ``frozen``: 0 changes to the pin order, 42 east pin shapes excepted)
    * - West and south pins
      - as above
      - the same shapes, layers and coordinates (signoff's ``frozen`` check
@@ -166,9 +162,9 @@ The two outlines differ only as follows.
        buffering only
    * - M9 supply straps
      - 16 of each net
-     - the same pitch from the west, fewer in the east (not counted: the strip's abstract has not been written)
+     - 15 of each net, at the same pitch from the west
 
-The base's pin file, as the release run wrote it, is in ``doc/handoff/``.
+The pin files of both, as release-bd7f178 wrote them, are in ``doc/handoff/``.
 
 
 Macros
@@ -176,12 +172,12 @@ Macros
 
 Both revisions place the 17 macros in two rows, along the south and north
 core edges, upright, pins facing the logic band between the rows. The
-base's placement of each, as ``make views`` wrote it in the release run, is
-in ``doc/handoff/base/isere_spp_macros.csv`` (instance, master, orientation,
-lower-left corner). In the base the easternmost macro ends at x = 161.7 um,
-west of its 6% reserve; in the strip it
-ends at x = 162.832 um, 0.032 um inside the core's east edge (the strip's
-placement in release-fb5333d).
+placement of each, as ``make views`` wrote it in release-bd7f178, is in
+``doc/handoff/base/isere_spp_macros.csv`` and
+``doc/handoff/strip/isere_spp_macros.csv`` (instance, master, orientation,
+lower-left corner). In the base the easternmost macro ends at x = 161.824 um,
+west of its 6% reserve; in the strip it ends at x = 162.928 um, 0.044 um
+inside the core's east edge.
 
 
 Clocks
@@ -238,32 +234,32 @@ budgets.
      - Port registers farthest from the mean at SS, TT and FF, against
        the window of 5% of the period that signoff allows
    * - ``core``, base
-     - 297.3
-     - 215.2
-     - 170.3
-     - 22.7, 23.6 and 24.7 ps over 220 registers (window 45.45 ps)
+     - 317.8
+     - 230.3
+     - 182.3
+     - 21.7, 22.5 and 24.1 ps over 219 registers (window 45.45 ps)
    * - ``ctrl``, base
-     - 387.8
-     - 284.7
-     - 226.7
-     - 3.2, 3.0 and 2.9 ps over 101 registers (window 90.9 ps)
-   * - ``core``, strip (flow route)
-     - 301.1
-     - 218.7
-     - 174.0
-     - 40.0, 28.7 and 22.1 ps over 220 registers (window 45.45 ps)
-   * - ``ctrl``, strip (flow route)
-     - 363.2
-     - 263.0
-     - 207.3
-     - 4.8, 3.7 and 3.1 ps over 101 registers (window 90.9 ps)
+     - 402.1
+     - 293.5
+     - 232.9
+     - 3.0, 2.9 and 2.9 ps over 101 registers (window 90.9 ps)
+   * - ``core``, strip
+     - 313.3
+     - 226.6
+     - 178.8
+     - 37.5, 34.6 and 33.5 ps over 219 registers (window 45.45 ps)
+   * - ``ctrl``, strip
+     - 396.6
+     - 289.2
+     - 229.1
+     - 1.6, 1.4 and 1.5 ps over 101 registers (window 90.9 ps)
 
-In the base the ctrl registers are clocked 90.5 ps after the core mean at
-SS, 69.5 ps at TT and 56.4 ps at FF, since their branch passes the clock
-gate; in the strip 62.1 ps at SS, 44.3 ps at TT and 33.3 ps at FF on its flow route. The skew over all clock pins was
-139.2 ps in the base and 159.0 ps in the strip, and the worst clock-pin
-slew 45.4 ps (base) and 225.1 ps on one pin, ``entry_lines[4200]/CLK``, before the ECO's clock-net split, (strip) at TT, against 60 ps. The
-pin ``clk_core`` presents 15.6 fF at SS in the base's timing model.
+In the base the ctrl registers are clocked 84.3 ps after the core mean at
+SS, 63.2 ps at TT and 50.6 ps at FF, since their branch passes the clock
+gate; in the strip 83.3, 62.6 and 50.3 ps. The skew over all clock pins was
+167.3 ps in the base and 134.8 ps in the strip, and the worst clock-pin slew
+at TT 46.3 ps (base) and 54.8 ps (strip), against 60 ps. The pin
+``clk_core`` presents 14.4 fF at SS in the timing model of either.
 
 
 Resets
@@ -438,44 +434,63 @@ on the fakeram macros, whose views are typical only. Functional mode holds
 ``scan_en`` at 0.
 
 The tightest slack of each group, in functional mode, setup at SS and hold
-at FF (``make port-slacks``, release-fb5333d), in the base; all meet their
-budgets. The strip has no such figures yet: on its flow route, before the
-ECO, signoff read -163.5 ps of setup at SS inside the block.
+at FF (``make port-slacks``, release-bd7f178). In the base every group meets
+its budget but the west inputs, where ``pf_ready`` misses by 4.0 ps inside
+the block; the strip's flow route, with no ECO, misses on the west inputs
+too.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Ports
      - Setup, base (ps)
      - Hold, base (ps)
+     - Setup, strip (ps)
+     - Hold, strip (ps)
    * - west inputs
-     - 16.6 (``pf_ready``)
-     - 19.6 (``acc_addr[0]``)
+     - -4.0 (``pf_ready``)
+     - 13.3 (``acc_addr[32]``)
+     - -29.4 (``acc_addr[37]``)
+     - 3.8 (``pf_ready``)
    * - west outputs
-     - 78.4 (``pf_addr[0]``)
-     - 55.8 (``pf_valid``)
+     - 73.1 (``pf_addr[0]``)
+     - 58.5 (``pf_core[5]``)
+     - 62.1 (``pf_addr[0]``)
+     - 65.5 (``pf_core[5]``)
    * - east inputs
-     - 159.7 (``ev_addr[1]``)
-     - 9.3 (``ev_used``)
+     - 154.9 (``ev_addr[27]``)
+     - 34.5 (``ev_valid``)
+     - 101.5 (``ev_addr[25]``)
+     - 36.1 (``ev_valid``)
    * - ``s_axi_`` inputs
-     - 397.8
-     - 90.2
+     - 262.2
+     - 88.9
+     - 438.6
+     - 41.5
    * - ``s_axi_`` outputs
-     - 562.6
-     - 136.5
+     - 531.2
+     - 143.7
+     - 460.8
+     - 169.4
    * - ``clk_ctrl_en``, ``rst_core_n``, ``scan_in``
-     - 29.7 (``clk_ctrl_en`` into the ctrl clock gate)
-     - 10.9 (``scan_in[0]``)
+     - 29.2 (``scan_in[5]``)
+     - 18.7 (``scan_in[1]``)
+     - 41.4 (``scan_in[6]``)
+     - 10.0 (``scan_in[0]``)
    * - ``scan_out``
-     - 114.5
-     - 45.5
+     - 75.5
+     - 46.8
+     - 39.5
+     - 57.5
    * - ``rst_ctrl_n``
-     - 40.2
-     - 89.2
+     - 30.9
+     - 107.4
+     - 46.7
+     - 105.8
 
-The minimum of 0 matters on the west and east inputs, whose hold slack at FF
-is the smallest: your launch must not change them before the mean core
+The minimum of 0 matters most on the west inputs and on ``scan_in``, whose
+hold slack at FF is the smallest: your launch must not change them before the mean core
 arrival in the block. Shift mode meets hold on every path in the base
 (signoff ``slack``).
 
@@ -516,7 +531,7 @@ Below the pins the block has M8 straps at the same pitch, M7 straps at
 10.8 um, M5 and M6 straps at 5.4 um, and rails on M1 and M2. Over each
 macro, the number of M5 and M7 straps follows from its current. The strip
 uses the same grid script, so its straps keep their offsets from the west
-core edge; its abstract has the same pitch from the west, fewer in the east (not counted: the strip's abstract has not been written).
+core edge; its abstract has 15 straps of each net at the same pitch from the west.
 
 The block is held to a static drop of 2.5% per rail within its grid,
 measured from ideal supplies at its M9 straps. The drop of your grid up to
@@ -532,15 +547,15 @@ is that budget less the block's 2.5%.
      - Strip
    * - VDD
      - 2.5%
-     - 1.17% (8.16 mV), worst at ``u_signature_table.u_ram.u_macro_clock_buffer``
-     - 1.33% (9.28 mV) on the flow route, worst at ``u_filter_history.u_prefetch_bank1.u_macro_clock_buffer``
+     - 1.09% (7.61 mV), worst at ``u_perceptron.u_weights_offset.u_bank0.u_macro_clock_buffer``
+     - 1.44% (10.09 mV), worst at ``u_filter_history.u_prefetch_bank1.u_macro_clock_buffer``
    * - VSS
      - 2.5%
      - 0.96% (6.74 mV), worst at ``u_perceptron.u_weights_offset.u_bank0.u_macro``
-     - 0.97% (6.76 mV) on the flow route, worst at ``u_perceptron.u_weights_offset.u_bank0.u_macro``
+     - 0.97% (6.76 mV), worst at ``u_perceptron.u_weights_offset.u_bank0.u_macro``
 
-The drop was analysed at the bench's workload: 107.4 mW at TT in the base,
-of which 92.7 mW are the macros, and 107.5 mW on the flow route in the strip. Only static
+The drop was analysed at the bench's workload: 107.6 mW at TT in either,
+of which 92.7 mW are the macros. Only static
 drop was analysed.
 
 
@@ -566,8 +581,9 @@ You can also run ``make views`` on its own once ``make eco`` has run, and
    * - ``isere_spp.lef``
      - Abstract with every pin and the M9 supply straps. It blocks M1 to
        M9 over the block, so nothing of the top can be routed across it.
-       The obstruction ends at y = 115.619 um, 0.481 um short of the north
-       edge, so keep top wiring out of that strip too (base; the strip's abstract has not been written).
+       The obstruction ends at y = 115.349 um in the base and 115.763 um in
+       the strip, 0.751 and 0.337 um short of the north edge, so keep top
+       wiring out of that strip too.
    * - ``isere_spp_slow.lib``
      - Timing model at SS (0.63 V, 100 C)
    * - ``isere_spp_typ.lib``
@@ -597,8 +613,8 @@ output. Each session loads the routed database and its SPEF under
 source latency of the constraints, so that those of the top count
 instead. The abstract and both CSV files
 are written in the slow session. The three SPEF files hold the same
-extraction, because the kit has one set of RC rules (signoff read 92.14 pF
-of wire at SS, TT and FF in the base, not measured in the strip).
+extraction, because the kit has one set of RC rules (signoff read 92.16 pF
+of wire at SS, TT and FF in the base, 98.36 pF in the strip).
 
 Note that the timing models carry arcs only for the core-timed ports. The
 ctrl clock is generated inside the block, and the AXI ports,
@@ -612,9 +628,9 @@ register nearest the mean clock arrival.
 
 Figures that rest on the typical-only fakeram views are estimates:
 
-- the timing of paths that touch a macro, including the worst setup path
-  at SS, which starts at the read of ``u_filter_history.u_reject_bank1``
-- the macro power, 92.7 of the 107.4 mW, and with it the static drop
+- the timing of paths that touch a macro (the worst setup path of the base
+  at SS, from ``pf_ready`` into ``head[3]``, touches none)
+- the macro power, 92.7 of the 107.6 mW, and with it the static drop
 
 Every port is registered, so no port path passes through a macro.
 
@@ -622,31 +638,34 @@ Every port is registered, so no port path passes through a macro.
 Status
 ------
 
-The base is signed off. ``make signoff`` from a clean checkout of fb5333d
-gave ``SIGNOFF PASS`` for it on every check, the locked limits compared
-(run release-fb5333d): setup +16.6 ps at SS, hold +7.9 ps at FF, clock-pin
-slew 45.4 ps at TT, core port registers within 24.7 ps of the mean at every
-corner, no electrical miss, and routing, DRC and LVS clean. ``signoff run
---release`` then passed on the same database. Its views in
-``build/handoff/base-eco/`` are the hand-off of that run.
+Neither revision is signed off on the current RTL (run release-bd7f178).
 
-The strip is not signed off. In the same run its placement kept a 10 um
-band along the west edge half free for the tree's buffers, and its tree read
-+21.3 ps of setup at SS. On its flow route, before the ECO, signoff found its
-netlist, ports, pins and pin order unchanged against the signed base
-(``frozen``), routing clean and drop met, and setup (-163.5 ps at SS, on
-paths through nets whose slew reached 0.687 ns), hold (-17.9 ps at FF),
-clock-pin slew (one pin) and slew (279 pins at SS) missed; those misses
-stand in ``signoff/pending``. The first ECO round's slow session repaired
-setup to +0.9 ps at SS by its own count, short of its 30 ps target, on the staged-line
-registers behind ``pf_ready``; the run was stopped in the ECO before its
-sign-off. No strip views are handed off yet.
+The base, after two ECO rounds, missed setup by 4.0 ps at SS on 3
+endpoints, from ``pf_ready`` into ``head[3]``, and slew on 10 pins (worst
+0.343 ns against 0.32 ns). Every other check of signoff passed: hold +8.5 ps
+at FF, clock-pin slew 46.3 ps at TT, core port registers within 24.1 ps of
+the mean at every corner, routing, DRC and LVS clean, drop 1.09%. A third
+ECO round stopped in its setup repair. The base was last signed off in run
+release-fb5333d, on the RTL before the change to the response clear at both
+resets.
+
+The strip takes no ECO round, since each of its earlier ECO routes was
+stopped unconverged. On its flow route signoff found its netlist, ports,
+pins and pin order unchanged against the base (``frozen``), routing, DRC
+and LVS clean, clocks and drop met, and setup (-147.0 ps at SS), hold
+(-13.4 ps at FF, -46.8 ps at SS in shift mode) and slew (154 pins at SS,
+worst 0.454 ns on the ``scan_en`` inputs of the issue queue's clock gates)
+missed.
+
+The misses of both stand in ``signoff/pending``. The views that
+``build/handoff/base-eco/`` and ``build/handoff/strip-eco/`` hold after
+``make signoff`` are of these designs, not of signed-off ones.
 
 The following were not run or not measured:
 
 - Any timing model of shift mode.
 - DRC on the whole die. The deck ran on 44 of its 216 windows in the base
-  and not at all (no strip DRC ran in release-fb5333d; strip-route passed on the flow route before the west band) in the strip.
+  and on 41 of 204 in the strip.
 - LVS at device level. The kit has no LVS deck, so the wires of the layout
   were traced to the pins of the cells.
 - DRC and LVS inside the macros, which have no layout and are taken as

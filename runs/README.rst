@@ -390,6 +390,17 @@ stands beside this file. ``signoff.csv`` holds the figures of the last
      - not counted
      - not counted
 
+   * - `release-bd7f178 <release-bd7f178.rst>`_
+     - bd7f178 (the RTL of 39e8c5d), ``make signoff REVISIONS=base`` from a clean clone, the strip beside it
+     - base: two ECO rounds, signoff fails setup and slew; strip: flow route, no ECO round
+     - base -4.0 (signoff, SS); strip -147.0 (signoff, SS)
+     - base -10.7; strip -5,959 (signoff)
+     - base +8.5 at FF; strip -13.4 at FF (signoff)
+     - 0
+     - both 0 after the route's last pass, routing and DRC pass (signoff)
+     - base 40,079; strip 38,985
+     - base 6,435; strip 6,342
+
 Floorplan history
 -----------------
 
