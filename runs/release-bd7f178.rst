@@ -90,8 +90,17 @@ setup -4.00 ps and hold +19.69 ps at SS, then stopped in its setup repair::
 
     [ERROR RSZ-0074] Failed to build tree from global routes for pin '_42294_/Y' and net '_17696_' at grid (15675, 31065): found route to 1 pins, expected 2
 
-``_42294_`` is the OR2 on the failing path. So the base stands at its
-second round, and the Makefile keeps two rounds (d1a7340).
+``_42294_`` is the OR2 on the failing path. A second try, on another copy
+of the clone with an uncommitted change that was then dropped, took the
+third round up with the setup repair's ``-skip_buffering`` and
+``ECO_ROUTE=changed`` (the changed nets and the 272 nets over the 12
+changed cells routed again): the slow session stopped at -0.31 ps by its
+own count (RSZ-0062), and, since ``ECO_ROUTE`` given on make's command line
+also reaches the slow session (a fault of the Makefile's ECO loop, which
+means to give that session ``ECO_ROUTE=none``), it routed its changes
+itself and then read -3.67 ps at SS. The fast session was stopped and
+signoff was not run on it. So the base stands at its second round, and
+the Makefile keeps two rounds (d1a7340).
 
 Strip
 -----
