@@ -23,8 +23,8 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-Neither revision is signed off on the current RTL. The RTL changed after
-its freeze at 39e8c5d (both resets drop owed AXI responses when the
+Neither revision is signed off on the current RTL. After its freeze the
+RTL changed at 39e8c5d (both resets drop owed AXI responses when the
 `rst_core_n` pin is low at a ctrl edge with `rst_ctrl_n` low), and both
 revisions were laid out again from it in run
 [release-bd7f178](runs/release-bd7f178.rst): `make signoff REVISIONS=base
