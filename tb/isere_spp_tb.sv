@@ -1176,6 +1176,17 @@ module isere_spp_tb;
     if (value != 0) fail($sformatf("ACCESSES reads %0d after both resets", value));
   endtask
 
+  // The ctrl pin falls after ctrl edge C0 and the core pin a cycle later, so
+  // that ctrl edge C1 samples both low; returns just after C1
+  task automatic pins_low_at_c1(string which);
+    ctrl_tick();
+    rst_ctrl_n = 0;
+    tick();
+    rst_core_n = 0;
+    tick();
+    if (!last_ctrl_edge) finish_fail({which, " is off the ctrl phase"});
+  endtask
+
   task automatic both_resets_at_one_edge();
     bit [31:0] value;
     int hold;
@@ -1190,12 +1201,7 @@ module isere_spp_tb;
     if (value != 8) fail($sformatf("ACCESSES reads %0d before the resets, not 8", value));
     owe_responses(32'h11);
     $display("both resets, ctrl pin first, one ctrl edge in the ctrl reset");
-    ctrl_tick();
-    rst_ctrl_n = 0;
-    tick();
-    rst_core_n = 0;
-    tick();
-    if (!last_ctrl_edge) finish_fail("case A is off the ctrl phase");
+    pins_low_at_c1("case A");
     rst_ctrl_n = 1;
     hold = 2 + random_below(8);
     expect_none_owed("ctrl first", hold);
@@ -1209,12 +1215,7 @@ module isere_spp_tb;
     send_counted_accesses(8);
     owe_responses(32'h22);
     $display("both resets, a core reset of one cycle inside the ctrl reset");
-    ctrl_tick();
-    rst_ctrl_n = 0;
-    tick();
-    rst_core_n = 0;
-    tick();
-    if (!last_ctrl_edge) finish_fail("case B is off the ctrl phase");
+    pins_low_at_c1("case B");
     rst_core_n = 1;
     expect_none_owed("one-cycle core reset", 2);
     if (!last_ctrl_edge) finish_fail("case B lost the ctrl phase");
