@@ -122,9 +122,9 @@ endif
 	for round in $$(seq $$(($(ECO_FROM) + 1)) $(ECO_ROUNDS)); do \
 	  echo "make eco: round $$round"; \
 	  ECO_INPUT=$(ECO_RESULTS)/7_eco_$$last.odb ECO_OUTPUT=$(ECO_RESULTS)/7_eco_$${round}_slow.odb \
-	    ECO_SETUP=1 ECO_CLOCK_SLEW=55 ECO_ROUTE=none $(ECO_CORNER) CORNERS=slow RUN_LOG_NAME_STEM=7_eco_$${round}_slow || exit 1; \
+	    ECO_SETUP=1 ECO_CLOCK_SLEW=55 ECO_SESSION_ROUTE=none $(ECO_CORNER) CORNERS=slow RUN_LOG_NAME_STEM=7_eco_$${round}_slow || exit 1; \
 	  ECO_INPUT=$(ECO_RESULTS)/7_eco_$${round}_slow.odb ECO_OUTPUT=$(ECO_RESULTS)/7_eco_$$round.odb \
-	    ECO_ROUTE=$(ECO_ROUTE) $(ECO_CORNER) CORNERS=fast RUN_LOG_NAME_STEM=7_eco_$${round}_fast || exit 1; \
+	    ECO_SESSION_ROUTE=$(ECO_ROUTE) $(ECO_CORNER) CORNERS=fast RUN_LOG_NAME_STEM=7_eco_$${round}_fast || exit 1; \
 	  last=$$round; \
 	  if grep -qE "^eco_corner: nothing (to repair|changed)" $(ECO_LOGS)/7_eco_$${round}_slow.log && \
 	     grep -qE "^eco_corner: nothing (to repair|changed)" $(ECO_LOGS)/7_eco_$${round}_fast.log; then break; fi; \

@@ -4,9 +4,10 @@
 # timing does, repairs there, routes the nets that it changed and extracts the result for the next
 # session. ECO_INPUT names the database to read, with its extraction beside it (.spef for .odb), and
 # ECO_OUTPUT the database to write. ECO_SETUP = 1 repairs setup before hold, ECO_CLOCK_SLEW splits
-# clock nets slower than that at this corner (ps), and ECO_ROUTE says what is routed again: all,
+# clock nets slower than that at this corner (ps), and ECO_SESSION_ROUTE says what is routed again: all,
 # the nets of the changed cells and those covering them (changed), or none, which leaves the route
-# to the next session.
+# to the next session. That variable is not the Makefile's ECO_ROUTE, since make passes a variable
+# given on its command line to every session, whatever the session's environment says.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -143,6 +144,17 @@ if {[env_var_equals ECO_SETUP 1]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal {*}$setup_args -verbose
 }
 
+# Clock registers later where the setup repair stopped under its margin and they have the room
+# (flow/scripts/eco_late_registers.tcl), with ECO_LATE_CLOCK = 1
+if {[env_var_equals ECO_SETUP 1] && [env_var_equals ECO_LATE_CLOCK 1]} {
+  source $::env(PROJECT_DIR)/flow/scripts/eco_late_registers.tcl
+  set suffix [file tail [file rootname $output]]
+  regexp {^7_eco_([0-9]+)} $suffix -> round
+  if {[info exists round]} { set suffix eco$round }
+  eco_delay_late_registers $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(LATE_CLOCK_BUFFER) \
+    $::env(LATE_CLOCK_STEP) $::env(LATE_CLOCK_PORT_LIMIT) $suffix
+}
+
 # Hold. A session after a slow one (the fast session) sees no slow-corner setup, and what it puts on
 # a path costs that path two to three times as much at SS. In release-72c58c0 the last fast session
 # put two HB4xp67 on the path from u_weights_pc.writeback_word[0] into its bank's addr_in[0], which
@@ -190,9 +202,9 @@ if {![llength $changed_insts] && ![dict size $changed] && ![llength $unrouted]} 
 global_route -end_incremental
 puts "eco_corner: [llength $changed_insts] cells changed, [dict size $changed] nets on them"
 
-# Leave the route to the next session with ECO_ROUTE = none. Its timing then reads this session's
+# Leave the route to the next session with ECO_SESSION_ROUTE = none. Its timing then reads this session's
 # input extraction, and the new nets have no wires in it.
-if {[env_var_equals ECO_ROUTE none]} {
+if {[env_var_equals ECO_SESSION_ROUTE none]} {
   orfs_write_db $output
   file copy -force [file rootname $input].spef [file rootname $output].spef
   set file [open [file rootname $output].changed w]
@@ -209,7 +221,7 @@ if {[env_var_equals ECO_ROUTE none]} {
 }
 
 # Route every net again, or the changed and unrouted nets with those that cover their cells
-if {[env_var_equals ECO_ROUTE all]} {
+if {[env_var_equals ECO_SESSION_ROUTE all]} {
   puts "eco_corner: wires of [eco_take_up [eco_signal_nets $block]] nets taken up"
   eco_route [file rootname $output]_drc.rpt
 } else {

@@ -51,11 +51,7 @@ Open:
 - the strip's setup, hold and slew, which only a finished ECO can repair,
   and the ECO route's convergence in the strip's crowded core;
 - release 1.0 (both revisions from one clean checkout, then `signoff run
-  --release` on both);
-- a fault of the Makefile's ECO loop: `ECO_ROUTE` given on make's command
-  line also reaches the slow session, which is meant to leave the route to
-  the fast one ([release-bd7f178](runs/release-bd7f178.rst)). The default
-  (`ECO_ROUTE` unset on the command line) is not affected.
+  --release` on both).
 
 `flow/scripts/reroot_buffers.tcl` runs only in a strip ECO round, which the
 Makefile no longer gives the strip (`ECO_ROUNDS=0`); the build and CI do not
