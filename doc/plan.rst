@@ -951,15 +951,36 @@ rounds. A round is one session at the slow corner and one at the fast
 corner, each with only its own corner loaded, as signoff times the design,
 and each on the extraction of the design before it. The slow session splits
 clock nets whose sinks see over 55 ps of slew there, then repairs slew and
-capacitance, setup with a 20 ps margin and without removing buffers (the
-tool's buffer removal crashed on the routed database), and hold. The fast
-session repairs hold. In both, the flow's SDC sets the AXI inputs'
+capacitance, setup with its 30 ps margin and without removing buffers (the
+tool's buffer removal crashed on the routed database), then clocks later
+the registers that the repair left under that margin (below), and repairs
+hold. The fast session repairs hold. In both, the flow's SDC sets the AXI inputs'
 shift-mode minimum as shift mode does, 0 from a register near the core
 mean, so that the timer credits only the clock path that launch reference
 and capture share: counted from the ctrl mean it read -33 ps where signoff
 read -65.3 ps (run eco-corner). A session that finds its corner met passes
 the design on, and a round in which neither session changes anything ends
-the ECO, as does the third round.
+the ECO, as does the last round (``ECO_ROUNDS``: two in the base, none in
+the strip).
+
+The slow session's setup repair stops where sizing and buffering give no
+more (RSZ-0062). In run release-bd7f178 it stopped at +4.1 ps by its own
+count on ``pf_ready`` into ``head[3]``, whose capture clock came 47.3 ps
+before the clock of the input delay's reference register; the route took
+the rest, and signoff read -4.0 ps. So after the repair the slow session
+steps registers later by the tree stage's rules (above: an LVT buffer of
+drive 4 for each leaf net, launched paths with the margin plus 30 ps,
+hold at D with the hold margin plus 30 ps), with the ECO's margins
+(``ECO_LATE_CLOCK``, ``flow/scripts/eco_late_registers.tcl``). A port
+register may end up to 35 ps after the mean (``ECO_LATE_PORT_LIMIT``),
+since the session reads the arrivals from the route's extraction, where
+the tree's 25 ps allowed for the route's move; on release-bd7f178's tree,
+read at SS alone, ``head[0]`` to ``head[7]`` sat 0.4 to 1.4 ps after the
+mean, so that the tree's limit kept them where they were. Its new nets have no extraction
+in that session, so the step is not taken back there: the session's hold
+repair and the fast session, which estimates the new clock nets from the
+placement, repair what it costs at D and at the scan input, and the next
+round or signoff reads it routed.
 
 Only the cells that a session changed are legalized, with the others held in
 place, and the global route is updated for the nets on them. The slow

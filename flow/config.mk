@@ -92,6 +92,15 @@ export LATE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export LATE_CLOCK_STEP = 30
 export LATE_CLOCK_PORT_LIMIT = 25
 export ECO_SETUP_MARGIN = 30
+# The ECO's slow sessions clock registers later where their setup repair stops under its margin
+# (flow/scripts/eco_late_registers.tcl), with the tree stage's buffer and step. A register on a port
+# path may end at most ECO_LATE_PORT_LIMIT ps after the clock's mean: the session reads the arrivals
+# from the route's extraction, so the 16 ps that the route moved them from the tree's estimate
+# (LATE_CLOCK_PORT_LIMIT) no longer applies, and 10 ps of signoff's 45.45 ps window stay for the
+# step's own net and the later rounds. On release-bd7f178's tree, read at SS alone, head[0] to
+# head[7] sat 0.4 to 1.4 ps after the mean, so that the tree's limit kept them where they were.
+export ECO_LATE_CLOCK = 1
+export ECO_LATE_PORT_LIMIT = 35
 export ECO_HOLD_MARGIN = 10
 # The fast session repairs hold to ECO_GUARD_HOLD_MARGIN on the paths that the slow session left
 # within ECO_GUARD_SLACK of setup at SS, and to ECO_HOLD_MARGIN elsewhere (flow/scripts/eco_corner.tcl).

@@ -152,7 +152,7 @@ if {[env_var_equals ECO_SETUP 1] && [env_var_equals ECO_LATE_CLOCK 1]} {
   regexp {^7_eco_([0-9]+)} $suffix -> round
   if {[info exists round]} { set suffix eco$round }
   eco_delay_late_registers $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(LATE_CLOCK_BUFFER) \
-    $::env(LATE_CLOCK_STEP) $::env(LATE_CLOCK_PORT_LIMIT) $suffix
+    $::env(LATE_CLOCK_STEP) $::env(ECO_LATE_PORT_LIMIT) $suffix
 }
 
 # Hold. A session after a slow one (the fast session) sees no slow-corner setup, and what it puts on
