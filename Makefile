@@ -84,19 +84,19 @@ strip-inputs:
 # and repairs slew, setup and hold; the fast one repairs hold, then routes the design again and
 # extracts the result, once for both, since a route after an ECO costs about a whole detailed route
 # (runs/eco-corner.rst). A round in which neither session changes anything ends the ECO, and so does
-# round ECO_ROUNDS. Two rounds signed the base off in release-1b8e77e. In release-bd7f178 they left
-# setup -4.0 ps at SS on 3 endpoints behind pf_ready and 10 pins over the slew limit, and a third
-# round, taken up with ECO_FROM=2, stopped in its slow session's setup repair (RSZ-0074: a net whose
-# global route reached one of its two pins), so the base keeps two. Each round costs about half an
-# hour at twelve threads. The flow's final report and
-# GDS then follow on the variant, with the route's constraints.
+# round ECO_ROUNDS. The base takes three. In release-b61e713 its second round's route left setup at
+# +19.8 ps at SS and hold at +5.3 ps at FF in signoff, and 10 D pins of the issue queue's entry lines
+# over the slew limit at FF only (worst 0.3232 ns), on a net that the round's slow session had
+# buffered at SS, where the route left it at 0.313 ns; the third round's fast session reads that
+# route's extraction at FF. Each round costs about half an hour at eight threads. The flow's final
+# report and GDS then follow on the variant, with the route's constraints.
 ECO_VARIANT = $(VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/isere_spp/$(ECO_VARIANT)
 # The strip takes no round: each of its ECO routes was stopped unconverged after hours (the last at
 # 1,429 violations after 26 passes, runs/strip-reroot.rst), so its sign-off reads the flow's route
 # and its misses stand in signoff/pending.
-ECO_ROUNDS ?= $(if $(filter strip,$(OUTLINE)),0,2)
+ECO_ROUNDS ?= $(if $(filter strip,$(OUTLINE)),0,3)
 # ECO_FROM=N takes the ECO up again after its round N, from 7_eco_N.odb, without starting over;
 # since each round repeats exactly at a fixed thread count, the result is that of a whole run.
 ECO_FROM ?= 0
