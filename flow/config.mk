@@ -112,6 +112,9 @@ export ECO_GUARD_HOLD_MARGIN = 5
 # round put 26 pins at SS up to 4.3% over the limit that its repair, without a margin, had left them
 # under (runs/release-22ca9d3.rst).
 export ECO_SLEW_MARGIN = 10
+# The fast session splits signal nets whose loads read over this slew (ps, the Liberty limit of the
+# kit's cells) on the extraction (flow/scripts/split_signal_nets.tcl).
+export ECO_SIGNAL_SLEW = 320
 
 # Routing: signals on M2 to M7, M8 and M9 for power only
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl

@@ -118,6 +118,15 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
   set extra_nets [split_clock_nets $::env(ECO_CLOCK_SLEW)]
 }
 
+# Split signal nets whose loads read over ECO_SIGNAL_SLEW (ps) on the extraction, in the session that
+# repairs no setup, where repair_design left such a net unchanged (flow/scripts/split_signal_nets.tcl)
+if {![env_var_equals ECO_SETUP 1] && [env_var_exists_and_non_empty ECO_SIGNAL_SLEW]} {
+  source $::env(PROJECT_DIR)/flow/scripts/split_signal_nets.tcl
+  dict for {name net} [split_signal_nets $::env(ECO_SIGNAL_SLEW)] {
+    dict set extra_nets $name $net
+  }
+}
+
 # Re-root buffer trees that double back on setup paths (flow/scripts/reroot_buffers.tcl), where the
 # flow configuration gives ECO_REROOT_DETOUR (um) and the new buffers' master (ECO_REROOT_BUFFER).
 # The changed nets keep their extraction until the route, and the new ones have none: the estimate

@@ -55,45 +55,54 @@ proc split_clock_nets {limit} {
       continue
     }
 
-    # Halve the sinks across the longer side of their box
-    set xs [lmap sink $sinks { lindex $sink 0 }]
-    set ys [lmap sink $sinks { lindex $sink 1 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -real -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    set low [lrange $sorted 0 [expr {$half - 1}]]
-    set high [lrange $sorted $half end]
-    set own [expr {$axis == 0 ? $dx : $dy}]
-    set far [expr {abs($own - [lindex $low 0 $axis]) > abs([lindex $high end $axis] - $own) ? $low : $high}]
-
-    # Drive the far half from a copy of the buffer
-    incr ::clock_split_serial
-    while {[$block findInst clock_split_$::clock_split_serial] ne "NULL" || [$block findNet clock_split_net_$::clock_split_serial] ne "NULL"} {
-      incr ::clock_split_serial
-    }
-    set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_$::clock_split_serial]
-    set copy_net [odb::dbNet_create $block clock_split_net_$::clock_split_serial]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    set cx 0
-    set cy 0
-    foreach sink $far {
-      lassign $sink x y iterm
-      $iterm disconnect
-      $iterm connect $copy_net
-      set cx [expr {$cx + $x}]
-      set cy [expr {$cy + $y}]
-    }
-    $copy setLocation [expr {int($cx / [llength $far])}] [expr {int($cy / [llength $far])}]
-    $copy setPlacementStatus PLACED
+    set copy_net [split_far_half $block $buffer $sinks $dx $dy clock_split ::clock_split_serial CLOCK]
     dict set changed $name $net
     dict set changed [$copy_net getName] $copy_net
     incr split
   }
   puts "split_clock_nets: [dict size $worst] clock nets over $limit ps; $split split, $moved drivers moved"
   return $changed
+}
+
+# Drive the half of a buffer's sinks farther from it from a copy of the buffer, fed from the same
+# net and placed among them, and return the copy's net. sinks holds {x y iterm} of each sink; the
+# copy is named prefix_N and its net prefix_net_N, with N from the global counter serial_var.
+proc split_far_half {block buffer sinks dx dy prefix serial_var sig_type} {
+  upvar #0 $serial_var serial
+  # Halve the sinks across the longer side of their box
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set own [expr {$axis == 0 ? $dx : $dy}]
+  set far [expr {abs($own - [lindex $low 0 $axis]) > abs([lindex $high end $axis] - $own) ? $low : $high}]
+
+  # Drive the far half from a copy of the buffer
+  incr serial
+  while {[$block findInst ${prefix}_$serial] ne "NULL" || [$block findNet ${prefix}_net_$serial] ne "NULL"} {
+    incr serial
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] ${prefix}_$serial]
+  set copy_net [odb::dbNet_create $block ${prefix}_net_$serial]
+  $copy_net setSigType $sig_type
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set cx 0
+  set cy 0
+  foreach sink $far {
+    lassign $sink x y iterm
+    $iterm disconnect
+    $iterm connect $copy_net
+    set cx [expr {$cx + $x}]
+    set cy [expr {$cy + $y}]
+  }
+  $copy setLocation [expr {int($cx / [llength $far])}] [expr {int($cy / [llength $far])}]
+  $copy setPlacementStatus PLACED
+  return $copy_net
 }
 
 proc split_pin_center {iterm} {
