@@ -87,9 +87,10 @@ strip-inputs:
 # round ECO_ROUNDS. The base takes three. In release-b61e713 its second round's route left setup at
 # +19.8 ps at SS and hold at +5.3 ps at FF in signoff, and 10 D pins of the issue queue's entry lines
 # over the slew limit at FF only (worst 0.3232 ns), on a net that the round's slow session had
-# buffered at SS, where the route left it at 0.313 ns; the third round's fast session reads that
-# route's extraction at FF. Each round costs about half an hour at eight threads. The flow's final
-# report and GDS then follow on the variant, with the route's constraints.
+# buffered at SS, where the route left it at 0.313 ns; the third round's fast session splits that
+# net on the route's extraction at FF (flow/scripts/split_signal_nets.tcl). Each round costs about
+# half an hour at eight threads. The flow's final report and GDS then follow on the variant, with
+# the route's constraints.
 ECO_VARIANT = $(VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/isere_spp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/isere_spp/$(ECO_VARIANT)

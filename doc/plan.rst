@@ -954,14 +954,22 @@ clock nets whose sinks see over 55 ps of slew there, then repairs slew and
 capacitance, setup with its 30 ps margin and without removing buffers (the
 tool's buffer removal crashed on the routed database), then clocks later
 the registers that the repair left under that margin (below), and repairs
-hold. The fast session repairs hold. In both, the flow's SDC sets the AXI inputs'
+hold. The fast session splits signal nets whose loads read over the slew
+limit of 320 ps on the extraction (``ECO_SIGNAL_SLEW``,
+``flow/scripts/split_signal_nets.tcl``): a copy of the net's buffer drives
+the half of its sinks farther from it, as the clock split does. In run
+release-b61e713 the second round's route left a repair buffer's net into
+36 D pins of the issue queue's entry lines at up to 0.3232 ns at FF, and
+``repair_design`` at FF, which a third round's fast session ran on that
+route's extraction, reported the net and changed no cell. The fast session
+then repairs hold. In both, the flow's SDC sets the AXI inputs'
 shift-mode minimum as shift mode does, 0 from a register near the core
 mean, so that the timer credits only the clock path that launch reference
 and capture share: counted from the ctrl mean it read -33 ps where signoff
 read -65.3 ps (run eco-corner). A session that finds its corner met passes
 the design on, and a round in which neither session changes anything ends
-the ECO, as does the last round (``ECO_ROUNDS``: two in the base, none in
-the strip).
+the ECO, as does the last round (``ECO_ROUNDS``: three in the base, none
+in the strip).
 
 The slow session's setup repair stops where sizing and buffering give no
 more (RSZ-0062). In run release-bd7f178 it stopped at +4.1 ps by its own

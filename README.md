@@ -136,7 +136,7 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow's stages for `VARIANT` (base, or `strip` from the base's results, which `STRIP_BASE` can name) |
-| `make eco` | the timing ECO on the routed database, in rounds of one session a corner, as `VARIANT-eco` (`ECO_ROUNDS`: two for the base, none for the strip; `ECO_FROM=N` takes it up again after round N) |
+| `make eco` | the timing ECO on the routed database, in rounds of one session a corner, as `VARIANT-eco` (`ECO_ROUNDS`: three for the base, none for the strip; `ECO_FROM=N` takes it up again after round N) |
 | `make signoff` | for the base, then the strip (`REVISIONS=strip` signs one): the flow to GDS, the ECO (`ECO_ROUNDS`), `signoff run` on every check of the ECO's design, the final checks, both simulations on the final netlist, `make timing-final`, `make port-slacks` and `make views`; it fails if any step fails |
 | `make views` | the hand-off views of the signed design: GDS, abstract, timing models for SS, TT and FF, netlists, parasitics, constraints, sign-off configuration, pin order and macro placement (the release run's pin order and macro placement are in `doc/handoff/`) |
 | `make port-slacks` | the worst setup and hold slack of each port group at SS, TT and FF, on the signoff run's output |
