@@ -12,15 +12,13 @@ behaviour at the ports is in *Isere-SPP interface*, the design in
 
 The block ships in two outlines, the base and the strip. They share the
 netlist, the constraints and every west and south pin, and differ in the
-east edge. Neither is signed off on the current RTL. Run release-bd7f178
-(``make signoff`` for the base from a clean checkout of bd7f178, with the
-strip built beside it in the same checkout) left the base, after two ECO
-rounds, 4.0 ps short of setup at SS on 3 endpoints behind ``pf_ready`` and
-10 pins over the slew limit, and the strip, which takes no ECO round, with
-setup, hold and slew missed on its flow route (see Status). Both passed
-every other check of signoff.
+east edge. The base is signed off on the current RTL in run
+release-b61e713 (both revisions from one clean checkout; the base after
+three ECO rounds). The strip, which takes no ECO round, misses setup, hold
+and slew on its flow route and passes every other check of signoff (see
+Status).
 
-Figures come from release-bd7f178: the base after its ECO (variant
+Figures come from release-b61e713: the base after its ECO (variant
 ``base-eco``) and the strip's flow route (variant ``strip-eco``), unless
 another run is named. Port slacks come from ``make port-slacks`` on that
 run's signoff output: OpenSTA on signoff's database and extraction under
@@ -164,7 +162,7 @@ The two outlines differ only as follows.
      - 16 of each net
      - 15 of each net, at the same pitch from the west
 
-The pin files of both, as release-bd7f178 wrote them, are in ``doc/handoff/``.
+The pin files of both, as release-b61e713 wrote them, are in ``doc/handoff/``.
 
 
 Macros
@@ -172,7 +170,7 @@ Macros
 
 Both revisions place the 17 macros in two rows, along the south and north
 core edges, upright, pins facing the logic band between the rows. The
-placement of each, as ``make views`` wrote it in release-bd7f178, is in
+placement of each, as ``make views`` wrote it in release-b61e713, is in
 ``doc/handoff/base/isere_spp_macros.csv`` and
 ``doc/handoff/strip/isere_spp_macros.csv`` (instance, master, orientation,
 lower-left corner). In the base the easternmost macro ends at x = 161.824 um,
@@ -234,15 +232,15 @@ budgets.
      - Port registers farthest from the mean at SS, TT and FF, against
        the window of 5% of the period that signoff allows
    * - ``core``, base
-     - 317.8
-     - 230.3
-     - 182.3
-     - 21.7, 22.5 and 24.1 ps over 219 registers (window 45.45 ps)
+     - 318.4
+     - 230.8
+     - 182.7
+     - 22.4, 22.8 and 24.3 ps over 219 registers (window 45.45 ps)
    * - ``ctrl``, base
-     - 402.1
-     - 293.5
-     - 232.9
-     - 3.0, 2.9 and 2.9 ps over 101 registers (window 90.9 ps)
+     - 402.8
+     - 293.8
+     - 233.1
+     - 2.8, 2.7 and 2.7 ps over 101 registers (window 90.9 ps)
    * - ``core``, strip
      - 313.3
      - 226.6
@@ -254,11 +252,11 @@ budgets.
      - 229.1
      - 1.6, 1.4 and 1.5 ps over 101 registers (window 90.9 ps)
 
-In the base the ctrl registers are clocked 84.3 ps after the core mean at
-SS, 63.2 ps at TT and 50.6 ps at FF, since their branch passes the clock
+In the base the ctrl registers are clocked 84.5 ps after the core mean at
+SS, 63.1 ps at TT and 50.4 ps at FF, since their branch passes the clock
 gate; in the strip 83.3, 62.6 and 50.3 ps. The skew over all clock pins was
-167.3 ps in the base and 134.8 ps in the strip, and the worst clock-pin slew
-at TT 46.3 ps (base) and 54.8 ps (strip), against 60 ps. The pin
+166.8 ps in the base and 134.8 ps in the strip, and the worst clock-pin slew
+at TT 47.5 ps (base) and 54.8 ps (strip), against 60 ps. The pin
 ``clk_core`` presents 14.4 fF at SS in the timing model of either.
 
 
@@ -434,10 +432,8 @@ on the fakeram macros, whose views are typical only. Functional mode holds
 ``scan_en`` at 0.
 
 The tightest slack of each group, in functional mode, setup at SS and hold
-at FF (``make port-slacks``, release-bd7f178). In the base every group meets
-its budget but the west inputs, where ``pf_ready`` misses by 4.0 ps inside
-the block; the strip's flow route, with no ECO, misses on the west inputs
-too.
+at FF (``make port-slacks``, release-b61e713). In the base every group meets
+its budget; the strip's flow route, with no ECO, misses on the west inputs.
 
 .. list-table::
    :header-rows: 1
@@ -449,43 +445,43 @@ too.
      - Setup, strip (ps)
      - Hold, strip (ps)
    * - west inputs
-     - -4.0 (``pf_ready``)
-     - 13.3 (``acc_addr[32]``)
+     - 18.4 (``pf_ready``)
+     - 13.2 (``acc_addr[32]``)
      - -29.4 (``acc_addr[37]``)
      - 3.8 (``pf_ready``)
    * - west outputs
-     - 73.1 (``pf_addr[0]``)
-     - 58.5 (``pf_core[5]``)
+     - 75.6 (``pf_addr[0]``)
+     - 57.6 (``pf_core[5]``)
      - 62.1 (``pf_addr[0]``)
      - 65.5 (``pf_core[5]``)
    * - east inputs
-     - 154.9 (``ev_addr[27]``)
-     - 34.5 (``ev_valid``)
+     - 151.4 (``ev_addr[27]``)
+     - 36.3 (``ev_valid``)
      - 101.5 (``ev_addr[25]``)
      - 36.1 (``ev_valid``)
    * - ``s_axi_`` inputs
-     - 262.2
-     - 88.9
+     - 253.5
+     - 89.4
      - 438.6
      - 41.5
    * - ``s_axi_`` outputs
-     - 531.2
-     - 143.7
+     - 532.2
+     - 143.5
      - 460.8
      - 169.4
    * - ``clk_ctrl_en``, ``rst_core_n``, ``scan_in``
-     - 29.2 (``scan_in[5]``)
-     - 18.7 (``scan_in[1]``)
+     - 39.5 (``rst_core_n``)
+     - 19.5 (``scan_in[1]``)
      - 41.4 (``scan_in[6]``)
      - 10.0 (``scan_in[0]``)
    * - ``scan_out``
-     - 75.5
-     - 46.8
+     - 76.1
+     - 46.6
      - 39.5
      - 57.5
    * - ``rst_ctrl_n``
-     - 30.9
-     - 107.4
+     - 27.2
+     - 108.5
      - 46.7
      - 105.8
 
@@ -613,7 +609,7 @@ output. Each session loads the routed database and its SPEF under
 source latency of the constraints, so that those of the top count
 instead. The abstract and both CSV files
 are written in the slow session. The three SPEF files hold the same
-extraction, because the kit has one set of RC rules (signoff read 92.16 pF
+extraction, because the kit has one set of RC rules (signoff read 92.20 pF
 of wire at SS, TT and FF in the base, 98.36 pF in the strip).
 
 Note that the timing models carry arcs only for the core-timed ports. The
@@ -629,7 +625,7 @@ register nearest the mean clock arrival.
 Figures that rest on the typical-only fakeram views are estimates:
 
 - the timing of paths that touch a macro (the worst setup path of the base
-  at SS, from ``pf_ready`` into ``head[3]``, touches none)
+  at SS, from ``pf_ready`` into ``head[6]``, touches none)
 - the macro power, 92.7 of the 107.6 mW, and with it the static drop
 
 Every port is registered, so no port path passes through a macro.
@@ -638,16 +634,11 @@ Every port is registered, so no port path passes through a macro.
 Status
 ------
 
-Neither revision is signed off on the current RTL (run release-bd7f178).
-
-The base, after two ECO rounds, missed setup by 4.0 ps at SS on 3
-endpoints, from ``pf_ready`` into ``head[3]``, and slew on 10 pins (worst
-0.343 ns against 0.32 ns). Every other check of signoff passed: hold +8.5 ps
-at FF, clock-pin slew 46.3 ps at TT, core port registers within 24.1 ps of
-the mean at every corner, routing, DRC and LVS clean, drop 1.09%. A third
-ECO round stopped in its setup repair. The base was last signed off in run
-release-fb5333d, on the RTL before the change to the response clear at both
-resets.
+The base is signed off on the current RTL (run release-b61e713, SIGNOFF
+PASS on ``base-eco`` after three ECO rounds): setup +18.4 ps at SS, hold
++8.3 ps at FF, no pin over the slew limit, clock-pin slew 47.5 ps at TT,
+core port registers within 24.3 ps of the mean at every corner, routing,
+DRC and LVS clean, drop 1.09%.
 
 The strip takes no ECO round, since each of its earlier ECO routes was
 stopped unconverged. On its flow route signoff found its netlist, ports,
@@ -657,9 +648,10 @@ and LVS clean, clocks and drop met, and setup (-147.0 ps at SS), hold
 worst 0.454 ns on the ``scan_en`` inputs of the issue queue's clock gates)
 missed.
 
-The misses of both stand in ``signoff/pending``. The views that
-``build/handoff/base-eco/`` and ``build/handoff/strip-eco/`` hold after
-``make signoff`` are of these designs, not of signed-off ones.
+The strip's misses stand in ``signoff/pending``. The views that
+``build/handoff/base-eco/`` hold after ``make signoff`` are of the
+signed-off base; those in ``build/handoff/strip-eco/`` are of the strip's
+flow route, which is not signed off.
 
 The following were not run or not measured:
 

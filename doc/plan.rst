@@ -988,7 +988,11 @@ mean, so that the tree's limit kept them where they were. Its new nets have no e
 in that session, so the step is not taken back there: the session's hold
 repair and the fast session, which estimates the new clock nets from the
 placement, repair what it costs at D and at the scan input, and the next
-round or signoff reads it routed.
+round or signoff reads it routed. In run release-b61e713 the first
+round's slow session stepped ``head[0]`` to ``head[7]`` (setup 3.8 to
+18.4 ps by its own count, launched paths at least 112 ps), the second
+round's repair then stopped at +29.8 ps, with those registers 20.7 ps after
+the mean, and signoff read +18.4 ps at SS after the third round.
 
 Only the cells that a session changed are legalized, with the others held in
 place, and the global route is updated for the nets on them. The slow

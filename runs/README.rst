@@ -9,8 +9,9 @@ without taps, endcaps and macros. For a routed run the timing is from the
 flow's extraction, and the signoff figures are named. A record of each run
 stands beside this file. ``signoff.csv`` holds the figures of the last
 ``signoff run --record`` and is written by that command: the rows named
-``isere_spp-base-eco`` come from release-1b8e77e, those named
-``isere_spp-base`` from release-8d926b4 before its ECO.
+``isere_spp-base-eco`` and ``isere_spp_strip-strip-eco`` come from
+release-b61e713, those named ``isere_spp-base`` from release-8d926b4
+before its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +401,16 @@ stands beside this file. ``signoff.csv`` holds the figures of the last
      - both 0 after the route's last pass, routing and DRC pass (signoff)
      - base 40,079; strip 38,985
      - base 6,435; strip 6,342
+   * - `release-b61e713 <release-b61e713.rst>`_
+     - 0dcb1eb to the route, the ECO at b61e713 and its third round at ae28fff (the RTL of 39e8c5d), from a clean clone, the strip beside it
+     - base: three ECO rounds, SIGNOFF PASS and ``--release`` pass; strip: flow route, no ECO round
+     - base +18.4 (signoff, SS); strip -147.0 (signoff, SS)
+     - base 0; strip -5,959 (signoff)
+     - base +8.3 at FF; strip -13.4 at FF (signoff)
+     - 0
+     - both 0 after the route's last pass, routing and DRC pass (signoff)
+     - base 40,144; strip 38,985
+     - base 6,440; strip 6,342
 
 Floorplan history
 -----------------

@@ -2,11 +2,10 @@ Pin order and macro placement of the last full run
 ==================================================
 
 Generated files; do not edit. ``make views`` wrote them with
-``flow/scripts/write_views.tcl`` in run release-bd7f178
-(``runs/release-bd7f178.rst``), and they were copied here unchanged from
-``build/handoff/base-eco/`` (the base after its ECO) and
-``build/handoff/strip-eco/`` (the strip's flow route). Neither design is
-signed off:
+``flow/scripts/write_views.tcl`` in run release-b61e713
+(``runs/release-b61e713.rst``), and they were copied here unchanged from
+``build/handoff/base-eco/`` (the base after its ECO, signed off) and
+``build/handoff/strip-eco/`` (the strip's flow route, not signed off):
 
 - ``base/isere_spp_pins.csv`` and ``strip/isere_spp_pins.csv``: edge, order
   along the edge (from the south on the west and east edges, from the west

@@ -11,8 +11,8 @@ base and a strip outline.
 
 ![Routed base layout: signal wires by layer over the macros](doc/images/isere_spp_routed.png)
 
-*The routed base layout of run release-bd7f178 after its second ECO round
-(`make routed-image VARIANT=base-eco`), not signed off: macros in grey, signal
+*The routed base layout of run release-b61e713 after its third ECO round
+(`make routed-image VARIANT=base-eco`), signed off: macros in grey, signal
 wires on M2 (green), M3 (pink), M4 (blue), M5 (orange), M6 (violet) and M7
 (red). West is left.*
 
@@ -23,31 +23,25 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-Neither revision is signed off on the current RTL. After its freeze the
-RTL changed at 39e8c5d (both resets drop owed AXI responses when the
-`rst_core_n` pin is low at a ctrl edge with `rst_ctrl_n` low), and both
-revisions were laid out again from it in run
-[release-bd7f178](runs/release-bd7f178.rst): `make signoff REVISIONS=base
-NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of bd7f178, with the
-strip built beside it in the same checkout at six threads.
+The base is signed off on the current RTL in run
+[release-b61e713](runs/release-b61e713.rst): SIGNOFF PASS on `base-eco`
+after three ECO rounds, and every project check passed. After its freeze
+the RTL changed at 39e8c5d (both resets drop owed AXI responses when the
+`rst_core_n` pin is low at a ctrl edge with `rst_ctrl_n` low). The run
+built both revisions from one clean checkout (the base at eight threads,
+the strip beside it at six), the flow's stages at 0dcb1eb and the ECO at
+b61e713 and, for its third round, ae28fff; the record gives the commands.
 
-- The base, after two ECO rounds, misses setup by 4.0 ps at SS on 3
-  endpoints (`pf_ready` into `head[3]`) and slew on 10 pins (worst 0.343 ns
-  against 0.32 ns); every other check of signoff and every project check
-  passed. A third ECO round stopped in its setup repair (RSZ-0074).
+- The base: setup +18.4 ps at SS, hold +8.3 ps at FF, no pin over the slew
+  limit; `signoff run --release` passed on the same design.
 - The strip takes no ECO round: each of its three earlier ECO routes was
   stopped unconverged ([strip-reroot](runs/strip-reroot.rst)), so its
   sign-off reads the flow's route, which misses setup (-147.0 ps at SS),
-  hold and slew.
+  hold and slew. Its misses stand in [signoff/pending](signoff/pending).
 
-The misses of both stand in [signoff/pending](signoff/pending). The base
-was last signed off in [release-fb5333d](runs/release-fb5333d.rst), on the
-RTL before 39e8c5d. The RTL, the reference model and the testbench are
-complete at full size.
+The RTL, the reference model and the testbench are complete at full size.
 
 Open:
-- the base's last 4.0 ps of setup behind `pf_ready` and its 10 slew pins,
-  then its sign-off and `signoff run --release`;
 - the strip's setup, hold and slew, which only a finished ECO can repair,
   and the ECO route's convergence in the strip's crowded core;
 - release 1.0 (both revisions from one clean checkout, then `signoff run
@@ -57,34 +51,34 @@ Open:
 Makefile no longer gives the strip (`ECO_ROUNDS=0`); the build and CI do not
 run it. It last ran at 86e0e41 ([strip-reroot](runs/strip-reroot.rst)).
 
-Figures are from release-bd7f178 (signoff on `base-eco` and `strip-eco`),
+Figures are from release-b61e713 (signoff on `base-eco` and `strip-eco`),
 unless the cell names another run.
 
 | Target | Specification | Base | Strip |
 | --- | --- | --- | --- |
-| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | -4.0 ps in func at SS on 3 endpoints (`pf_ready` into `head[3]`), +79.3 ps at TT, +122.3 ps at FF: **missed** | -147.0 ps at SS on 154 endpoints, flow route, no ECO: **missed** |
-| Hold | no violation at FF | +8.5 ps at FF, +19.7 ps at SS, +13.9 ps at TT, in both modes | -13.4 ps at FF on 75 endpoints, -46.8 ps at SS in shift mode: **missed** |
-| Clock tree | balanced, port registers near the mean | clock-pin slew 46.3 ps at TT (limit 60), core port registers within 21.7 ps of the mean at SS (window 45.45), ctrl within 3.0 ps, skew 167.3 ps | clock-pin slew 54.8 ps at TT, core port registers within 37.5 ps of the mean at SS, ctrl within 1.6 ps |
+| Clock | 909 ps (1.1 GHz), setup at SS with 5% OCV | +18.4 ps in func at SS (`pf_ready` into `head[6]`), +95.7 ps at TT, +126.9 ps at FF | -147.0 ps at SS on 154 endpoints, flow route, no ECO: **missed** |
+| Hold | no violation at FF | +8.3 ps at FF, +19.1 ps at SS, +13.1 ps at TT, in both modes | -13.4 ps at FF on 75 endpoints, -46.8 ps at SS in shift mode: **missed** |
+| Clock tree | balanced, port registers near the mean | clock-pin slew 47.5 ps at TT (limit 60), core port registers within 22.4 ps of the mean at SS (window 45.45), ctrl within 2.8 ps, skew 166.8 ps | clock-pin slew 54.8 ps at TT, core port registers within 37.5 ps of the mean at SS, ctrl within 1.6 ps |
 | Scan | full scan, eight chains | 7,563 scan flops in 8 chains of 945 and 946, 1 lockup latch (`make check-final`); `make scan-sim` passes on the final netlist | the base's chains and netlist, held by signoff's `frozen` check; `make scan-sim` passes on its final netlist |
 | Accesses per cycle | at least 0.5 | 0.5 | the same RTL |
 | Evaluations per access | at least 2.0 | 2.0 | the same RTL |
 | Latency, access to first prefetch | at most 12 cycles | 11 cycles (04fee75, bench `+test=latency`) | the same RTL |
-| Cells | about 35,000 placed at `QUEUE_DEPTH` 96 (plan, Planned size; the requirements' 50,000 was an estimate) | 34,639 synthesized, 40,079 after the ECO | 38,985 on the flow route |
+| Cells | about 35,000 placed at `QUEUE_DEPTH` 96 (plan, Planned size; the requirements' 50,000 was an estimate) | 34,639 synthesized, 40,144 after the ECO | 38,985 on the flow route |
 | Starting utilization | 50% base, 55% strip | 50.03% (`make check-final`; 171.018 by 113.940 um core) | 55.06% (161.892 by 113.940 um core) |
 | Outline | about 1.5:1, west edge short; die at most 20,300 um2 (base), the strip's at 55% within 1% | 173.178 by 116.100 um die, 20,106 um2 (signoff `goals`) | 19,046 um2 (signoff `goals`: at most 19,224) |
-| SLVT share | at most 32% of cells | 9.2% of cells (`make check-final`) | 9.2% of cells (`make check-final`) |
+| SLVT share | at most 32% of cells | 9.3% of cells (`make check-final`) | 9.2% of cells (`make check-final`) |
 | Static IR drop | 2.5% per rail | 1.09% VDD, 0.96% VSS at the workload's 107.6 mW (signoff `ir` and `power`) | 1.44% VDD, 0.97% VSS at 107.6 mW |
 | Pins | none north; south pins in the western 90%; the strip keeps the base's | held by `scripts/check_floorplan.tcl` on the final database | west and south pins and the east pins' order held by signoff's `frozen` check against the base (0 changes) |
 | Signal layers | M2 to M7, power on M8 and M9 | held by `scripts/check_floorplan.tcl` and signoff's routing check | held by signoff's routing check (no net above M7) |
 | Routing, DRC, LVS | no violation | pass: 0 opens, 0 shorts, 0 rule violations, 0 deck violations (44 of 216 windows), 0 LVS shorts or opens | pass: 0 opens, 0 shorts, 0 rule violations, 0 deck violations (41 of 204 windows), 0 LVS shorts or opens |
-| Electrical | Liberty's slew, capacitance and fanout | 10 pins over the slew limit at every corner (worst 0.343 ns at SS, limit 0.32): **missed** | 154 pins over at SS (worst 0.454 ns, `scan_en` at the issue queue's clock gates): **missed** |
+| Electrical | Liberty's slew, capacitance and fanout | no pin over: worst slew 0.285 ns at SS and 0.276 ns at FF (limit 0.32), worst capacitance 17.4 fF (limit 23.0) | 154 pins over at SS (worst 0.454 ns, `scan_en` at the issue queue's clock gates): **missed** |
 
 ## Verification
 
 The bench (`tb/`) checks every output of the block in every cycle against the
 cycle-accurate reference model (`model/`), written from the specification, in
 twelve runs that take under a second together. The figures below come from
-the base's signoff run in release-bd7f178 on the RTL of 39e8c5d (the current
+the base's signoff run in release-b61e713 on the RTL of 39e8c5d (the current
 RTL), its synthesized netlist and the base's final netlist of that run; the bench,
 mutants and coverage run again in every CI run.
 
@@ -93,10 +87,10 @@ mutants and coverage run again in every CI run.
 | `signoff --only lock,design,bench` | pass, twelve runs |
 | Coverage (`--only coverage`) | 100% of lines (698) and branches (330) |
 | Mutants (`--only mutants`) | 29 of 30 caught over all modules, 20 of 20 in control logic |
-| Gate-level runs (`--only gatesim`) | all twelve runs pass on the synthesized netlist and on the base's final netlist of release-bd7f178, from three random starts and from all ones |
-| Equivalence (`--only equiv,rtl`) | the base's final netlist of release-bd7f178 proved equal to the synthesized netlist (7,564 registers, 89 outputs, 925 macro inputs) and to the RTL, in functional mode |
-| Scan shift simulation (`make scan-sim`) | passes on the final netlists of both revisions of release-bd7f178, every chain at its length and inversion; its two planted faults fail |
-| Four-state simulation (`make four-state-sim`) | passes on the final netlists of both revisions of release-bd7f178: no control output unknown after reset; its planted fault fails |
+| Gate-level runs (`--only gatesim`) | all twelve runs pass on the synthesized netlist and on the base's final netlist of release-b61e713, from three random starts and from all ones |
+| Equivalence (`--only equiv,rtl`) | the base's final netlist of release-b61e713 proved equal to the synthesized netlist (7,564 registers, 89 outputs, 925 macro inputs) and to the RTL, in functional mode |
+| Scan shift simulation (`make scan-sim`) | passes on the final netlists of both revisions of release-b61e713, every chain at its length and inversion; its two planted faults fail |
+| Four-state simulation (`make four-state-sim`) | passes on the final netlists of both revisions of release-b61e713: no control output unknown after reset; its planted fault fails |
 
 The bench's `reset_ctrl` run ends with both resets meeting at one ctrl edge
 in two orders, with a read and a write response owed; it fails on the RTL
@@ -126,9 +120,9 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/isere_spp.toml --only lock,design,bench,mutants,coverage`
 (the twelve bench runs on the RTL, the mutation check and coverage), then the flow
 through placement (`make place`), the floorplan and scan check with its nine
-planted faults, and `signoff run --early` on the placed database. `.ci/run` took 18
-minutes with `NUM_CORES=1`, beside the base's and the strip's runs of
-release-bd7f178 (eight and six threads), from a clean checkout of 67fa8cc
+planted faults, and `signoff run --early` on the placed database. `.ci/run` took 20
+minutes with `NUM_CORES=2`, beside the base's third ECO round of
+release-b61e713 (eight threads), from a clean checkout of 336ef87
 with an empty HOME (passed).
 
 Other targets:
