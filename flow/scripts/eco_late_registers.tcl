@@ -17,6 +17,9 @@
 # and the fast session, which estimates the new clock nets from the placement, repair what it costs
 # at D and SI, and the next round's slow session or signoff reads it routed. suffix makes the new
 # names unique in the design, since the tree stage names its own buffers after the leaf nets.
+# The selection and the buffer repeat those of delay_late_registers in clock_registers_late.tcl;
+# the tree stage keeps its own copy, unchanged since the runs that built the signed layout, and
+# sharing one procedure means changing that stage's script and running the tree again.
 source $::env(PROJECT_DIR)/flow/scripts/clock_registers_late.tcl
 
 proc eco_delay_late_registers {margin hold_margin master_name step port_limit suffix} {
